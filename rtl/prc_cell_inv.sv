@@ -1,0 +1,11 @@
+module prc_cell_inv (
+  input  logic a,
+  output logic y
+);
+
+  sg13g2_inv_2 u_cell (
+    .A(a),
+    .Y(y)
+  );
+
+endmodule

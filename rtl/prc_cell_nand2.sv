@@ -1,0 +1,13 @@
+module prc_cell_nand2 (
+  input  logic a,
+  input  logic b,
+  output logic y
+);
+
+  sg13g2_nand2_2 u_cell (
+    .A(a),
+    .B(b),
+    .Y(y)
+  );
+
+endmodule

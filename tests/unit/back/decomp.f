@@ -1,0 +1,3 @@
+rtl/prc_pkg.sv
+rtl/prc_decomp.sv
+tests/unit/back/decomp_tb.sv
