@@ -139,14 +139,17 @@ delay and never changes the spacing of bytes.
    Byte  Content
    ===== ===================================================================
    0     node address; this block is 0x21
-   1     bit 7 write (1) or read (0), bit 6 done, bit 5 error, bits 1:0
+   1     register address bits 7:0
+   2     bit 7 write (1) or read (0), bit 6 done, bit 5 error, bits 1:0
          register address bits 9:8
-   2     register address bits 7:0
    3..6  data bits 31:24, 23:16, 15:8, 7:0
    ===== ===================================================================
 
-A packet for another node passes unchanged. For a packet addressed to this
-node, byte 1 leaves with done set. A write takes the data. A read replaces
+The command byte follows the whole address, so that done and error are
+decided from registered bytes and no combinational path runs from
+``ring_in_*`` to ``ring_out_*`` along the ring. A packet for another node
+passes unchanged. For a packet addressed to this node, byte 2 leaves with
+done set. A write takes the data. A read replaces
 bytes 3 to 6 with the register's value. An address with no register, or a
 write to a read-only one, sets error and changes nothing. A byte with valid
 low, or a packet cut short by a new sop, is passed on, and a cut packet is
@@ -178,7 +181,7 @@ next output frame.
    0x00A   ``TRK_RDATA``  RO    10:0 region entry of tile TRK_ADDR         0
    0x00B   ``TRK_RREQ``   WO    any write reads tile TRK_ADDR
    0x00C   ``STATUS``     RW1C  sticky bits 7:0, live bits 11:8           0
-   0x00D   ``FRAMES``     RO    31:0 output frames since the core reset   0
+   0x00D   ``FRAMES``     RO    31:0 output frames begun since core reset 0
    ======= ============== ===== ======================================== ==================
 
 ``FRAME_ROWS`` of 0 counts as 1, and values above 300 as 300.
@@ -199,6 +202,9 @@ next output frame.
    10    ``vid_lost``        live    the clk_vid loss detector has fired
    11    ``core_reset``      live    the core is in reset or in its tracker sweep
    ===== =================== ======= ================================================
+
+A frame counts in ``FRAMES`` when its first beat is presented on the pixel
+port, because an abandoned frame has no last line to count it by.
 
 Sticky bits clear when 1 is written to them. Live bits follow the core
 through a synchronizer and may lag it by a few clk_ring cycles.

@@ -318,18 +318,26 @@ phase. The vid leg has a second NAND input after its clock gate, the kill
 input, which the loss detector drives. The two legs use the same cells, so
 rise and fall pass through matched inverting pairs.
 
-.. table:: Leg enables
+.. table:: Leg requests
 
    ======= ===================================================== ==============================
-   Leg     Requested while                                       Also needs
+   Leg     Requested while                                       Runs while
    ======= ===================================================== ==============================
-   vid     ``rate_sel`` is high, or the core holds clk_vid        osc leg off, no clk_vid loss
-           (``vid_hold``)
-   osc     ``rate_sel`` is low, or clk_vid is lost                vid leg off, or killed
+   vid     ``rate_sel`` is high, or the core holds clk_vid        it holds the grant and its
+           (``vid_hold``)                                        request stands
+   osc     ``rate_sel`` is low, or clk_vid is lost                it holds the grant, that is
+                                                                 the vid leg has released it
    ======= ===================================================== ==============================
 
-Each leg synchronizes its request and the other leg's state on its own
-clock's falling edges, so neither leg waits for clk_core.
+The two legs pass one grant by a four-phase handshake. The osc leg gives the
+grant away when its request drops, and the vid leg takes it, runs while its
+request stands and returns it when the request drops. Each leg samples its
+request and the other leg's side of the handshake on its own clock's falling
+edges, so neither leg waits for clk_core and a short ``rate_sel`` pulse can
+never enable both legs at once. The osc leg samples the vid leg's release on a
+rising and then a falling clk_osc edge, which starts it half a clk_osc cycle
+sooner than two falling edges would. The legs' flops are clocked by the
+inverted root clocks, so they are scanned like every other flop.
 
 Switch to clk_osc
 -----------------
@@ -349,8 +357,11 @@ and the vid leg starts once it sees the osc leg off, about 2.5 clk_osc and 2
 clk_vid cycles. ``vid_hold`` is not needed for this direction, so a short
 pulse on ``rate_sel`` in either direction returns to the leg it asks for
 without any clk_core edge. Host words are accepted again only when the core
-sees that it runs from clk_vid (``vid leg on`` through its synchronizer) and
-``rate_sel`` is high.
+sees that it runs from clk_vid (the vid leg's enable through its
+synchronizer) with ``rate_sel`` high, and two cycles after it has raised
+``vid_hold``. The vid leg then holds clk_vid for the core before the host port
+opens, so a ``rate_sel`` pulse that ends at that moment cannot take the clock
+away from an open port.
 
 A switch is expected between frames. One that arrives during a frame abandons
 that frame at the input and sets ``STATUS.abandon_switch``.
@@ -358,8 +369,9 @@ that frame at the input and sets ``STATUS.abandon_switch``.
 clk_vid loss
 ------------
 
-A detector on clk_osc watches a toggle flop on clk_vid. When clk_vid has not
-toggled for two clk_osc cycles, the detector
+A detector on clk_osc watches the top bit of a three-bit counter on clk_vid,
+which changes every 32 ns. When that bit has not changed for two clk_osc
+cycles, the detector
 
 1. clears ``host_ready`` and the core's host enable asynchronously,
 2. clears the vid leg's enable flops and, one clk_osc cycle later, asserts the
@@ -370,7 +382,7 @@ toggled for two clk_osc cycles, the detector
 The osc leg starts after its synchronizers, so the host guard and the kill
 are in place before the first clk_osc edge reaches the core. The core sees the
 loss through its synchronizer, abandons the frame in progress and sets
-``STATUS.abandon_loss``. When clk_vid toggles again for two clk_osc cycles the
+``STATUS.abandon_loss``. When the counter bit has changed twice the
 loss clears, and the kill is released only once the vid leg's enable is seen
 low, because the clock gate's latch has then taken the low enable. A switch
 back to clk_vid then follows ``rate_sel`` as above.
