@@ -1,0 +1,125 @@
+DESIGN := kilrush_prc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+FLOW_OUT ?= build/flow
+FLOW_NETLIST ?= build/synth/$(DESIGN).v
+FLOW_SDC ?= build/synth/$(DESIGN).sdc
+FLOW_MODE_SDC_DIR ?= constraints
+export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_MODE_SDC_DIR
+
+MODES := high_rate low_rate scan_shift
+MODE_SDCS := $(foreach mode,$(MODES),$(FLOW_MODE_SDC_DIR)/$(mode).sdc)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl
+
+include tools/synth.mk
+include tools/pnr.mk
+
+.PHONY: all floorplan place timing power-sources picture check-floorplan \
+  check-floorplan-fails early ci clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place timing power-sources picture check-floorplan early
+
+# a stamp holds the checksums of a stage's inputs and is rewritten only when they differ,
+# so a stage runs again only when the content of an input changes
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(1)"; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run
+	@echo "$(1): running $(2)"
+	@start=$$(date +%s); \
+	if $(3) $(2) > $(FLOW_OUT)/$(1).log 2>&1; then \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(FLOW_OUT)/$(1).time; \
+	else \
+	  tail -30 $(FLOW_OUT)/$(1).log; echo "$(1): failed, see $(FLOW_OUT)/$(1).log"; exit 1; \
+	fi
+endef
+
+# stage name, script, inputs beside the common ones
+define stage
+$(FLOW_OUT)/$(1).sum: $(3) $(FLOW_COMMON) flow/$(2).tcl FORCE
+	$$(call stamp,$(PNR_VERSION),$(3) $(FLOW_COMMON) flow/$(2).tcl)
+
+$(FLOW_OUT)/$(1).def: $(FLOW_OUT)/$(1).sum
+	$$(call run,$(1),flow/$(2).tcl,$(PNR))
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_SDC)))
+$(eval $(call stage,2_pins,pins,$(FLOW_OUT)/1_floorplan.def))
+$(eval $(call stage,3_scan_swap,scan_swap,$(FLOW_OUT)/2_pins.def))
+$(eval $(call stage,4_pdn,pdn,$(FLOW_OUT)/3_scan_swap.def))
+$(eval $(call stage,5_place_global,place_global,$(FLOW_OUT)/4_pdn.def $(FLOW_SDC)))
+$(eval $(call stage,6_scan_stitch,scan_stitch,$(FLOW_OUT)/5_place_global.def $(FLOW_SDC)))
+$(eval $(call stage,7_place_detail,place_detail,$(FLOW_OUT)/6_scan_stitch.def $(FLOW_SDC)))
+
+floorplan: $(FLOW_OUT)/4_pdn.def
+place: $(FLOW_OUT)/7_place_detail.def
+
+# placed timing by mode at the slow corner, with the failing paths by unit
+$(FLOW_OUT)/timing.sum: $(FLOW_OUT)/7_place_detail.def $(MODE_SDCS) $(FLOW_COMMON) flow/timing.tcl FORCE
+	$(call stamp,$(PNR_VERSION),$(FLOW_OUT)/7_place_detail.def $(MODE_SDCS) $(FLOW_COMMON) flow/timing.tcl)
+
+$(FLOW_OUT)/timing/summary.txt: $(FLOW_OUT)/timing.sum
+	@mkdir -p $(FLOW_OUT)/timing
+	@failed=0; for mode in $(MODES); do \
+	  rm -f $(FLOW_OUT)/timing/$$mode.wns; \
+	  FLOW_MODE=$$mode $(PNR) flow/timing.tcl > $(FLOW_OUT)/timing/$$mode.log 2>&1; status=$$?; \
+	  if { [ $$status -ne 0 ] && [ $$status -ne 2 ]; } || [ ! -s $(FLOW_OUT)/timing/$$mode.wns ]; then \
+	    tail -20 $(FLOW_OUT)/timing/$$mode.log; exit 1; \
+	  fi; \
+	  cat $(FLOW_OUT)/timing/$$mode.wns; head -12 $(FLOW_OUT)/timing/$$mode.units; \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then grep "misses the placed limit" $(FLOW_OUT)/timing/*.log; exit 1; fi
+	@cat $(FLOW_OUT)/timing/*.wns > $@
+
+timing: $(FLOW_OUT)/timing/summary.txt
+
+# feed points of the supply for sign-off's drop analysis
+$(FLOW_OUT)/power_sources.toml: $(FLOW_OUT)/4_pdn.def $(FLOW_COMMON) flow/feed_points.tcl
+	FLOW_DEF=$(FLOW_OUT)/4_pdn.def $(OPENROAD) flow/feed_points.tcl > $(FLOW_OUT)/feed_points.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/feed_points.log; exit 1; }
+	@tail -3 $(FLOW_OUT)/feed_points.log
+
+power-sources: $(FLOW_OUT)/power_sources.toml
+
+$(FLOW_OUT)/$(DESIGN).png: $(FLOW_OUT)/7_place_detail.def $(FLOW_COMMON) flow/picture.tcl
+	FLOW_DEF=$< FLOW_PICTURE=$@ $(VIEWER) flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/picture.log; exit 1; }
+
+picture: $(FLOW_OUT)/$(DESIGN).png
+
+# floorplan and scan targets on the placed DEF, in a tool apart from the one that placed it
+check-floorplan: $(FLOW_OUT)/7_place_detail.def $(FLOW_OUT)/3_scan_swap.def
+	FLOW_DEF=$(FLOW_OUT)/7_place_detail.def FLOW_START_DEF=$(FLOW_OUT)/3_scan_swap.def \
+	  $(OPENROAD) flow/check_floorplan.tcl
+
+# the check must fail on a south stack turned to face away from the centre line
+check-floorplan-fails: $(FLOW_OUT)/7_place_detail.def $(FLOW_OUT)/3_scan_swap.def
+	@mkdir -p $(FLOW_OUT)/broken
+	sed -E '0,/(u_set1_ram[^ ]* RM_IHPSG13_1P_512x64_c2_bm_bist \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) FS /s//\1 N /' \
+	  $(FLOW_OUT)/7_place_detail.def > $(FLOW_OUT)/broken/7_place_detail.def
+	@cmp -s $(FLOW_OUT)/7_place_detail.def $(FLOW_OUT)/broken/7_place_detail.def \
+	  && { echo "check-floorplan-fails: no south-stack macro found to turn"; exit 1; } || true
+	@if FLOW_DEF=$(FLOW_OUT)/broken/7_place_detail.def FLOW_START_DEF=$(FLOW_OUT)/3_scan_swap.def \
+	  $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_OUT)/broken/check.log 2>&1; then \
+	  echo "check-floorplan passed a broken floorplan"; exit 1; \
+	else grep "FAIL" $(FLOW_OUT)/broken/check.log; echo "check-floorplan failed on the broken floorplan, as it must"; fi
+
+early: $(FLOW_OUT)/7_place_detail.def
+	taskset -c $(PNR_CPUS) signoff run -j $(PNR_THREADS) $(SIGNOFF_CONFIG) --early $< --out build/signoff_early
+
+# every part runs, and the flow as far as it goes, before the verdict
+ci:
+	@status=0; \
+	taskset -c $(PNR_CPUS) signoff run -j $(PNR_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench || status=1; \
+	$(MAKE) -k place early check-floorplan || status=1; \
+	exit $$status
+
+clean-flow:
+	rm -rf $(FLOW_OUT)
+
+FORCE:

@@ -1,0 +1,96 @@
+source flow/settings.tcl
+
+proc read_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::sram_lefs {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {stage} {
+  read_views
+  read_db $::out_dir/$stage.odb
+}
+
+# the database is for the next stage, the DEF for open tools and sign-off
+proc save_stage {stage} {
+  write_db $::out_dir/$stage.odb
+  write_def $::out_dir/$stage.def
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# cells that a step added inside a fence join its group, or the next legalization would
+# push them out of it, and a bus band takes only cells wired to its own
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend fences [list $group $boxes [string match bus_stage* [$group getName]]]
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach fence $fences {
+      lassign $fence group boxes band
+      set inside 0
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside || ($band && ![wired_to $inst $group])} {
+        continue
+      }
+      $group addInst $inst
+      incr joined
+      break
+    }
+  }
+  puts "fences: $joined added cells joined the fence they stand in"
+}
+
+proc wired_to {inst group} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match bus_* [$bterm getName]]} {
+        return 1
+      }
+    }
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getGroup] eq $group} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
