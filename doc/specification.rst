@@ -334,7 +334,7 @@ grant away when its request drops, and the vid leg takes it, runs while its
 request stands and returns it when the request drops. Each leg samples its
 request and the other leg's side of the handshake on its own clock's falling
 edges, so neither leg waits for clk_core and a short ``rate_sel`` pulse can
-never enable both legs at once. The osc leg samples the vid leg's release on a
+never enable both legs at once. The osc leg samples its request and the vid leg's release on a
 rising and then a falling clk_osc edge, which starts it half a clk_osc cycle
 sooner than two falling edges would. The legs' flops are clocked by the
 inverted root clocks, so they are scanned like every other flop.

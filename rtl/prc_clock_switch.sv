@@ -22,8 +22,13 @@ module prc_clock_switch (
   // on a grant that the osc leg has not yet seen taken. A short rate_sel
   // pulse therefore can never enable both legs at once.
 
-  logic vid_request_meta;
+  logic vid_rate_meta;
+  logic vid_rate_q;
+  logic vid_hold_meta;
+  logic vid_hold_q;
   logic vid_grant_meta;
+  logic vid_grant_q;
+  logic vid_request;
   logic vid_ack;
   logic vid_ack_next;
   logic vid_enable_next;
@@ -40,28 +45,37 @@ module prc_clock_switch (
   logic leg_vid_n;
   logic leg_osc_n;
 
-  // vid leg, falling edges of clk_vid_root
+  // vid leg, falling edges of clk_vid_root: rate_sel, vid_hold and the grant
+  // each pass two flops of their own before the leg logic
   always_ff @(posedge clk_vid_fall or negedge vid_rst_n) begin
     if (!vid_rst_n) begin
-      vid_request_meta <= 1'b0;
+      vid_rate_meta <= 1'b0;
+      vid_rate_q <= 1'b0;
+      vid_hold_meta <= 1'b0;
+      vid_hold_q <= 1'b0;
       vid_grant_meta <= 1'b0;
+      vid_grant_q <= 1'b0;
       vid_ack <= 1'b0;
       vid_on <= 1'b0;
       vid_idle <= 1'b0;
     end else begin
-      vid_request_meta <= rate_sel | vid_hold;
+      vid_rate_meta <= rate_sel;
+      vid_rate_q <= vid_rate_meta;
+      vid_hold_meta <= vid_hold;
+      vid_hold_q <= vid_hold_meta;
       vid_grant_meta <= osc_grant;
+      vid_grant_q <= vid_grant_meta;
       vid_ack <= vid_ack_next;
       vid_on <= vid_enable_next;
       vid_idle <= !vid_enable_next;
     end
   end
 
-  // vid_ack and vid_on are second synchronizer stages fed from the first
-  // stages through this logic, as osc_grant is below. vid_on is the gate
-  // enable itself, so the core's view of it lags only by its synchronizer.
-  assign vid_ack_next = vid_grant_meta | (vid_ack & vid_request_meta);
-  assign vid_enable_next = vid_ack_next & vid_request_meta;
+  // vid_on is the gate enable itself, so the core's view of it lags only by
+  // its synchronizer
+  assign vid_request = vid_rate_q | vid_hold_q;
+  assign vid_ack_next = vid_grant_q | (vid_ack & vid_request);
+  assign vid_enable_next = vid_ack_next & vid_request;
 
   // vid_ack is sampled on the rising edge and again on the falling edge, so
   // the osc leg starts half an osc cycle sooner than with two falling edges.
@@ -74,18 +88,26 @@ module prc_clock_switch (
     end
   end
 
+  // the osc request is sampled on a rising edge first for the same reason,
+  // so that a switch to clk_vid keeps within four osc cycles
+  always_ff @(posedge clk_osc_root or negedge osc_rst_n) begin
+    if (!osc_rst_n) begin
+      osc_request_meta <= 1'b0;
+    end else begin
+      osc_request_meta <= !rate_sel;
+    end
+  end
+
   // osc leg, falling edges of clk_osc_root
   always_ff @(posedge clk_osc_fall or negedge osc_rst_n) begin
     if (!osc_rst_n) begin
       osc_ack_q <= 1'b0;
-      osc_request_meta <= 1'b0;
       osc_request_q <= 1'b0;
       osc_grant <= 1'b0;
     end else begin
       osc_ack_q <= osc_ack_meta;
-      osc_request_meta <= !rate_sel;
       osc_request_q <= osc_request_meta;
-      osc_grant <= !vid_lost & !vid_kill & !osc_ack_q & (osc_grant | !osc_request_meta);
+      osc_grant <= !vid_lost & !vid_kill & !osc_ack_q & (osc_grant | !osc_request_q);
     end
   end
 

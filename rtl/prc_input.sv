@@ -58,14 +58,16 @@ module prc_input
   assign rb_ok = !core_on_vid & (!core_rate_sel | core_vid_lost);
 
   // vid_hold must reach the vid leg's synchronizer before host_ready rises, so
-  // that a short rate_sel pulse can never turn the leg off under an open host port
+  // that a short rate_sel pulse can never turn the leg off under an open host
+  // port. It falls with host_ready, since the leg takes two more clk_vid edges
+  // to follow it.
   always_ff @(posedge clk or negedge host_clear_n) begin
     if (!host_clear_n) begin
       host_enable <= 1'b0;
       host_ready <= 1'b0;
       vid_hold <= 1'b0;
     end else begin
-      vid_hold <= host_ok | host_ready;
+      vid_hold <= host_ok;
       host_enable <= vid_hold;
       host_ready <= host_ok & vid_hold & host_enable & space & !sweep_busy;
     end

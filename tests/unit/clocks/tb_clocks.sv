@@ -64,8 +64,8 @@ module tb_clocks;
     .bus_out(bus_out)
   );
 
-  // Core guard. host_ready falls on the edge after the core sees rate_sel
-  // low and vid_hold one cycle later. host_ready rises only after vid_hold
+  // Core guard, as in the core's input unit. host_ready and vid_hold fall on
+  // the edge after the core sees rate_sel low. host_ready rises only after vid_hold
   // has been high for two cycles with core_on_vid still high, because a
   // vid leg that let go just before vid_hold returned shows a stale
   // core_on_vid for two edges. host_block clears host_ready at once.
@@ -89,7 +89,7 @@ module tb_clocks;
       vid_hold <= 1'b0;
       hold_age <= 2'd0;
     end else begin
-      vid_hold <= hold_request | host_ready;
+      vid_hold <= hold_request;
       if (!vid_hold) begin
         hold_age <= 2'd0;
       end else if (hold_age != 2'd2) begin
