@@ -14,7 +14,7 @@ FLOW_COMMON := flow/settings.tcl flow/load.tcl
 include tools/synth.mk
 include tools/pnr.mk
 
-.PHONY: all floorplan place timing power-sources picture check-floorplan \
+.PHONY: all floorplan place timing power-sources picture doc-picture check-floorplan \
   check-floorplan-fails early ci clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -91,6 +91,14 @@ $(FLOW_OUT)/$(DESIGN).png: $(FLOW_OUT)/7_place_detail.def $(FLOW_COMMON) flow/pi
 	  || { tail -20 $(FLOW_OUT)/picture.log; exit 1; }
 
 picture: $(FLOW_OUT)/$(DESIGN).png
+
+# the small picture that the README shows, committed from the last placed or routed layout
+doc/images/layout.png: FORCE
+	@mkdir -p $(@D)
+	FLOW_DEF=$(or $(PICTURE_DEF),$(FLOW_OUT)/7_place_detail.def) FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=3.0 \
+	  $(VIEWER) flow/picture.tcl > $(FLOW_OUT)/picture_small.log 2>&1 || { tail -20 $(FLOW_OUT)/picture_small.log; exit 1; }
+
+doc-picture: doc/images/layout.png
 
 # floorplan and scan targets on the placed DEF, in a tool apart from the one that placed it
 check-floorplan: $(FLOW_OUT)/7_place_detail.def $(FLOW_OUT)/3_scan_swap.def

@@ -169,9 +169,10 @@ the tile's last word.
    1      input register
    2      final CRC in the running CRC register
    3      compare with the stored signature, new entry registered
-   4      write registers at the east memory stacks
-   5      tracker and signature memory writes
-   6      entry readable
+   4      write registers at the east memory stacks drive the tracker
+          and signature writes, which the memories take at the end of
+          the cycle
+   5      entry readable
    ====== ============================================================
 
 The limit is 8 cycles. One register stage of the three allowed for wire delay
@@ -510,6 +511,12 @@ switch site, 4.62 mm2 in the trial outline. At 62% that holds 2.86 mm2 of
 cells. ``LANES`` is 4 if the synthesized area with scan flops fits 2.86 mm2,
 and 3 otherwise. The decision and the figures it rests on are in the run
 records.
+
+The first synthesis gave 2.94 mm2 with scan flops at four lanes, so ``LANES``
+is 3. At three lanes the block has about 82,000 synthesized cells and
+2.35 mm2 of standard cells with scan flops, against the plan's estimate of
+105,000 cells at four lanes. That leaves the lane regions near 62% in the
+trial outline.
 
 Pins
 ----

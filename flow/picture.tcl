@@ -8,7 +8,11 @@ foreach lef $sram_lefs {
 read_def $::env(FLOW_DEF)
 
 # cells, macros, pins and fences, with the supply grid hidden so that the cells show
-save_image -resolution 2.0 \
+set resolution 2.0
+if {[info exists ::env(FLOW_PICTURE_RESOLUTION)]} {
+  set resolution $::env(FLOW_PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Regions true} \

@@ -1,7 +1,7 @@
 package prc_pkg;
 
   // sizing
-  localparam int LANES       = 4;
+  localparam int LANES       = 3;
   localparam int SCAN_CHAINS = 40;
   localparam int BUS_WIDTH   = 152;
 
