@@ -36,6 +36,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# the seam lanes and bus stages keep their boundaries, so that every one of
+# their cells carries its instance path for the placement regions
+set_keep_hierarchy -in_place prc_seam prc_bus_pipe
+
 read_rtl -top kilrush_prc {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
@@ -47,7 +51,7 @@ set_dont_touch $clock_cells
 
 synthesize -stages $out_dir/stages
 
-write_netlist $out_dir/kilrush_prc.v
+write_netlist -flat -paths $out_dir/kilrush_prc.v
 
 # constraints for the back end, with the shared pieces written in
 set constraints [file dirname $sdc]
