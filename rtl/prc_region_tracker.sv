@@ -375,7 +375,7 @@ module prc_region_tracker
 
   // tile_done is one cycle after the pins, so a write at most six cycles after it leaves the entry
   // readable at most eight cycles after the tile's last word at the pins
-  assert property (@(posedge clk) disable iff (!rst_n) $past(tile_done, 6) |-> (decision_write || $past(decision_write, 1) || $past(decision_write, 2) || $past(decision_write, 3) || $past(decision_write, 4) || $past(decision_write, 5)));
+  decision_in_time: assert property (@(posedge clk) disable iff (!rst_n) $past(tile_done, 6) |-> (decision_write || $past(decision_write, 1) || $past(decision_write, 2) || $past(decision_write, 3) || $past(decision_write, 4) || $past(decision_write, 5)));
 
   // row reads finish long before the row's first decision
   assert property (@(posedge clk) disable iff (!rst_n) decide_valid |-> !read_pending);

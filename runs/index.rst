@@ -14,5 +14,5 @@ reaches the stage that has them.
    ===================== ======= ==================== ========= ======== ====== ========= ===== ================== ===============================
    synth-lanes4          1a6fc9f synthesis            -1.38     -139.0   n/a    n/a       n/a   2.936 mm2 (scan)   first-synthesis
    synth-lanes3          1a6fc9f synthesis, LANES 3   -1.29     -85.8    n/a    n/a       n/a   2.354 mm2 (scan)   first-synthesis
-   place-lanes3          see rec detailed placement   +0.109    0.000    n/a    n/a       n/a   2.509 mm2          trial-placement
+   place-lanes3          a157bce detailed placement   +0.109    0.000    n/a    n/a       n/a   2.509 mm2          trial-placement
    ===================== ======= ==================== ========= ======== ====== ========= ===== ================== ===============================

@@ -633,11 +633,6 @@ module tb_front #(
     if (host_ready) begin
       fail("host_ready still high after the switch request");
     end
-    if (!vid_hold) begin
-      fail("vid_hold dropped together with host_ready");
-    end
-    @(posedge clk);
-    #1;
     if (vid_hold) begin
       fail("vid_hold held after host_ready dropped");
     end
