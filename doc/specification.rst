@@ -26,27 +26,57 @@ other set drains through the decompression and seam lanes. A tile row is
 drained only after all nine of its tile decisions are made, so output runs one
 tile row behind input.
 
-.. table:: Units
+.. list-table:: Units
+   :header-rows: 1
 
-   ============================ ========= ==================================================== ==================
-   Unit                         Clock     Function                                             Memory
-   ============================ ========= ==================================================== ==================
-   ``prc_clocks``               all       test muxes, clk_core switch, clk_vid loss detector,
-                                          reset synchronizers
-   ``prc_bus_pipe``             clk_vid   two register stages, ``bus_in`` to ``bus_out``
-   ``prc_input``                clk_core  source select, word, line and tile counters,
-                                          framing checks, host guard
-   ``prc_line_buffer``          clk_core  40-to-64 write gearbox, two sets, 64-to-40 read
-                                          gearbox, pixel distribution to the lanes           6 x 512x64
-   ``prc_tile_crc``             clk_core  running CRC-32 per tile                              3 x 512x64
-   ``prc_region_tracker``       clk_core  class, hysteresis and age per tile, class rows      2 x 512x64
-   ``prc_decomp`` (x LANES)     clk_core  one pixel per lane per cycle
-   ``prc_seam`` (x LANES)       clk_core  gain registers, blend weight, multiply, round,
-                                          clamp
-   ``prc_gain_table``           clk_core  the table, copied into every lane once a frame       1 x 256x32
-   ``prc_output``               clk_core  four-pixel beats, line and frame framing, rate map
-   ``prc_ring``                 clk_ring  ring node, registers, handshakes to clk_core
-   ============================ ========= ==================================================== ==================
+   * - Unit
+     - Clock
+     - Function
+     - Memory
+   * - ``prc_clocks``
+     - all
+     - test muxes, clk_core switch, clk_vid loss detector, reset synchronizers
+     - 
+   * - ``prc_bus_pipe``
+     - clk_vid
+     - two register stages, ``bus_in`` to ``bus_out``
+     - 
+   * - ``prc_input``
+     - clk_core
+     - source select, word, line and tile counters, framing checks, host guard
+     - 
+   * - ``prc_line_buffer``
+     - clk_core
+     - 40-to-64 write gearbox, two sets, 64-to-40 read gearbox, pixel distribution to the lanes           6
+     - x 512x64
+   * - ``prc_tile_crc``
+     - clk_core
+     - running CRC-32 per tile
+     - 3 x 512x64
+   * - ``prc_region_tracker``
+     - clk_core
+     - class, hysteresis and age per tile, class rows      2 x 512x64
+     - 
+   * - ``prc_decomp`` (x LANES)
+     - clk_core
+     - one pixel per lane per cycle
+     - 
+   * - ``prc_seam`` (x LANES)
+     - clk_core
+     - gain registers, blend weight, multiply, round, clamp
+     - 
+   * - ``prc_gain_table``
+     - clk_core
+     - the table, copied into every lane once a frame
+     - 1 x 256x32
+   * - ``prc_output``
+     - clk_core
+     - four-pixel beats, line and frame framing, rate map
+     - 
+   * - ``prc_ring``
+     - clk_ring
+     - ring node, registers, handshakes to clk_core
+     - 
 
 Throughput
 ----------
@@ -58,15 +88,25 @@ takes at most one word a cycle. At three lanes the input is faster than the
 drain and stalls on ``host_ready`` or ``rb_ready``, so the pixel port runs
 without gaps inside a frame.
 
-.. table:: Frame time at 2,400 lines
+.. list-table:: Frame time at 2,400 lines
+   :header-rows: 1
 
-   ========= =============== ================= =====================
-   ``LANES`` cycles a frame  clk_vid, 125 MHz  clk_osc, 38 MHz (-5%)
-   ========= =============== ================= =====================
-   4         648,000         5.18 ms           17.1 ms
-   3         864,000         6.91 ms           22.7 ms
-   2         1,296,000       10.4 ms           34.1 ms
-   ========= =============== ================= =====================
+   * - ``LANES``
+     - cycles a frame
+     - clk_vid, 125 MHz
+     - clk_osc, 38 MHz (-5%)
+   * - 4
+     - 648,000
+     - 5.18 ms
+     - 17.1 ms
+   * - 3
+     - 864,000
+     - 6.91 ms
+     - 22.7 ms
+   * - 2
+     - 1,296,000
+     - 10.4 ms
+     - 34.1 ms
 
 144 Hz leaves 6.94 ms a frame and 30 Hz leaves 33.3 ms. Three and four lanes
 meet both, two lanes miss 30 Hz at the oscillator's slow edge, so ``LANES`` is
@@ -78,20 +118,36 @@ Compressed block format
 A compressed word is a 40-bit block of four horizontally adjacent pixels.
 Pixel 0 is the leftmost. Each decoded pixel is 30-bit RGB with 10 bits a color.
 
-.. table:: Block fields
+.. list-table:: Block fields
+   :header-rows: 1
 
-   ======== ======= ================================================
-   Bits     Name    Meaning
-   ======== ======= ================================================
-   39:38    ``s``   delta shift, 0 to 3
-   37:32    ``br``  base red, 6 bits
-   31:26    ``bg``  base green, 6 bits
-   25:20    ``bb``  base blue, 6 bits
-   19:15    ``d0``  delta of pixel 0, two's complement
-   14:10    ``d1``  delta of pixel 1
-   9:5      ``d2``  delta of pixel 2
-   4:0      ``d3``  delta of pixel 3
-   ======== ======= ================================================
+   * - Bits
+     - Name
+     - Meaning
+   * - 39:38
+     - ``s``
+     - delta shift, 0 to 3
+   * - 37:32
+     - ``br``
+     - base red, 6 bits
+   * - 31:26
+     - ``bg``
+     - base green, 6 bits
+   * - 25:20
+     - ``bb``
+     - base blue, 6 bits
+   * - 19:15
+     - ``d0``
+     - delta of pixel 0, two's complement
+   * - 14:10
+     - ``d1``
+     - delta of pixel 1
+   * - 9:5
+     - ``d2``
+     - delta of pixel 2
+   * - 4:0
+     - ``d3``
+     - delta of pixel 3
 
 Decoding
 --------
@@ -126,15 +182,21 @@ Refresh classes
 
 Each tile has a region entry of 11 bits.
 
-.. table:: Region entry
+.. list-table:: Region entry
+   :header-rows: 1
 
-   ====== =========== ===========================================================
-   Bits   Name        Meaning
-   ====== =========== ===========================================================
-   1:0    ``class``   refresh class, 0 (every frame) to 3 (lowest rate)
-   9:2    ``age``     frames since the tile last changed, saturating at 255
-   10     ``seen``    the tile has a signature from an earlier frame
-   ====== =========== ===========================================================
+   * - Bits
+     - Name
+     - Meaning
+   * - 1:0
+     - ``class``
+     - refresh class, 0 (every frame) to 3 (lowest rate)
+   * - 9:2
+     - ``age``
+     - frames since the tile last changed, saturating at 255
+   * - 10
+     - ``seen``
+     - the tile has a signature from an earlier frame
 
 At a tile's last word the tile is decided. It has changed when ``seen`` is 0 or
 its new signature differs from the stored one.
@@ -160,20 +222,23 @@ The old signatures and old region entries of a tile row are read when the row
 starts filling and held in registers, so a decision needs no memory read after
 the tile's last word.
 
-.. table:: Decision pipeline, in core cycles
+.. list-table:: Decision pipeline, in core cycles
+   :header-rows: 1
 
-   ====== ============================================================
-   Cycle  Step
-   ====== ============================================================
-   0      last word of the tile at the pins
-   1      input register
-   2      final CRC in the running CRC register
-   3      compare with the stored signature, new entry registered
-   4      write registers at the east memory stacks drive the tracker
-          and signature writes, which the memories take at the end of
-          the cycle
-   5      entry readable
-   ====== ============================================================
+   * - Cycle
+     - Step
+   * - 0
+     - last word of the tile at the pins
+   * - 1
+     - input register
+   * - 2
+     - final CRC in the running CRC register
+   * - 3
+     - compare with the stored signature, new entry registered
+   * - 4
+     - write registers at the east memory stacks drive the tracker and signature writes, which the memories take at the end of the cycle
+   * - 5
+     - entry readable
 
 The limit is 8 cycles. One register stage of the three allowed for wire delay
 across the die is used, at the inputs of the east stacks. An assertion in
@@ -193,16 +258,19 @@ Gain table
 The table has 256 rows, one per gray level. Row ``g`` holds the gain for each
 color as unsigned fixed point with 9 fraction bits, so 512 is 1.0.
 
-.. table:: Gain table row
+.. list-table:: Gain table row
+   :header-rows: 1
 
-   ======== ==============================
-   Bits     Field
-   ======== ==============================
-   31:30    unused, written and read back
-   29:20    red gain
-   19:10    green gain
-   9:0      blue gain
-   ======== ==============================
+   * - Bits
+     - Field
+   * - 31:30
+     - unused, written and read back
+   * - 29:20
+     - red gain
+   * - 19:10
+     - green gain
+   * - 9:0
+     - blue gain
 
 The table lives in the 256x32 memory and is copied into every seam lane's
 registers before each output frame, so a frame is compensated by one table
@@ -249,7 +317,7 @@ Gain arithmetic
 For a color value ``v`` (10 bits), the table row is ``v[9:2]`` and ``G`` is that
 row's gain for the color. Shifts are arithmetic and round half up.
 
-.. code-block:: none
+::
 
    gain = 512 + ((G - 512) * W + 4096) >>> 13      (0 to 1023)
    out  = min(1023, (v * gain + 256) >> 9)
@@ -263,20 +331,29 @@ Every macro is on clk_core behind a wrapper, with its BIST inputs inactive and
 ``A_DLY`` tied to 1. Read data is registered right at the macro, because clock
 to ``A_DOUT`` is about 6.45 ns at the slow corner.
 
-.. table:: Memory organization
+.. list-table:: Memory organization
+   :header-rows: 1
 
-   ================ ================================ ============================================ ======
-   Group            Macros                           Organization                                 Fill
-   ================ ================================ ============================================ ======
-   Line buffer      6 x RM_IHPSG13_1P_512x64_c2_bm_bist 3 a set, a line as 169 entries, 8 lines    88%
-                                                     in 1,352 of 1,536 entries
-   Signatures       3 x 512x64                       tile ``t`` in word ``t/2``, bits 31:0 for    88%
-                                                     even ``t``, 63:32 for odd, 1,350 words
-   Region tracker   2 x 512x64                       tile ``t`` in word ``t/3``, slot ``t mod 3`` 88%
-                                                     at bits ``21*slot+10`` down to ``21*slot``,
-                                                     900 words
-   Gain table       1 x RM_IHPSG13_1P_256x32_c2_bm_bist row ``g`` at address ``g``               100%
-   ================ ================================ ============================================ ======
+   * - Group
+     - Macros
+     - Organization
+     - Fill
+   * - Line buffer
+     - 6 x RM_IHPSG13_1P_512x64_c2_bm_bist 3 a set, a line as 169 entries, 8 lines
+     - in 1,352 of 1,536 entries
+     - 88%
+   * - Signatures
+     - 3 x 512x64
+     - tile ``t`` in word ``t/2``, bits 31:0 for even ``t``, 63:32 for odd, 1,350 words
+     - 88%
+   * - Region tracker
+     - 2 x 512x64
+     - tile ``t`` in word ``t/3``, slot ``t mod 3`` at bits ``21*slot+10`` down to ``21*slot``, 900 words
+     - 88%
+   * - Gain table
+     - 1 x RM_IHPSG13_1P_256x32_c2_bm_bist row ``g`` at address ``g``
+     - 100%
+     - 
 
 Tile ``t`` is ``9*r + tc`` for tile row ``r`` and column ``tc``. A memory word
 index ``n`` is in macro ``n / 512`` at address ``n mod 512``. A line-buffer set
@@ -319,16 +396,18 @@ phase. The vid leg has a second NAND input after its clock gate, the kill
 input, which the loss detector drives. The two legs use the same cells, so
 rise and fall pass through matched inverting pairs.
 
-.. table:: Leg requests
+.. list-table:: Leg requests
+   :header-rows: 1
 
-   ======= ===================================================== ==============================
-   Leg     Requested while                                       Runs while
-   ======= ===================================================== ==============================
-   vid     ``rate_sel`` is high, or the core holds clk_vid        it holds the grant and its
-           (``vid_hold``)                                        request stands
-   osc     ``rate_sel`` is low, or clk_vid is lost                it holds the grant, that is
-                                                                 the vid leg has released it
-   ======= ===================================================== ==============================
+   * - Leg
+     - Requested while
+     - Runs while
+   * - vid
+     - ``rate_sel`` is high, or the core holds clk_vid (``vid_hold``)
+     - it holds the grant and its request stands
+   * - osc
+     - ``rate_sel`` is low, or clk_vid is lost
+     - it holds the grant, that is the vid leg has released it
 
 The two legs pass one grant by a four-phase handshake. The osc leg gives the
 grant away when its request drops, and the vid leg takes it, runs while its
@@ -429,18 +508,21 @@ Resets
 ``rst_vid_n``, ``rst_core_n`` and ``rst_ring_n`` are asynchronous and each is
 released through a synchronizer on its own clock.
 
-.. table:: A reset of one domain alone
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
 
-   ============== ============================================ ============================================
-   Reset          Its own domain                               The other domains
-   ============== ============================================ ============================================
-   ``rst_vid_n``  bus pipe cleared, ``bus_out`` is 0            unaffected
-   ``rst_core_n`` clk_core stops, every core register and the  the ring keeps its registers, its status
-                  region map cleared, frame in progress         shows the core in reset, and configuration
-                  abandoned at input and output                 is sent again after the release
-   ``rst_ring_n`` registers to defaults, ring bytes dropped,    the core keeps its configuration until the
-                  ``ring_out_valid`` is 0                       ring sends the defaults after release
-   ============== ============================================ ============================================
+   * - Reset
+     - Its own domain
+     - The other domains
+   * - ``rst_vid_n``
+     - bus pipe cleared, ``bus_out`` is 0
+     - unaffected
+   * - ``rst_core_n``
+     - clk_core stops, every core register and the region map cleared, frame in progress abandoned at input and output
+     - the ring keeps its registers, its status shows the core in reset, and it sends the configuration again, which the core loads during its tracker sweep
+   * - ``rst_ring_n``
+     - registers to defaults, ring bytes dropped, ``ring_out_valid`` is 0
+     - the core keeps its configuration until the ring sends the defaults after release
 
 No port accepts a transfer while the logic behind it is in reset:
 ``host_ready``, ``rb_ready`` and ``px_valid`` are 0 during a core reset and the
@@ -454,7 +536,7 @@ the cap) with a 10 um core margin. At RTL freeze the outline is set from the
 synthesized standard-cell area at 62% utilization, defined as standard-cell
 area over core area less SRAM area, and never above 7.0 mm2.
 
-.. code-block:: none
+::
 
     N:      host, clk_vid | bus_in[151:0] (middle third)
       +-----------+-----------------------------+-----------+
@@ -471,23 +553,33 @@ area over core area less SRAM area, and never above 7.0 mm2.
       +-----------+-----------------------------+-----------+
     S:      rb, clk_core_rb | bus_out[151:0] (middle third)
 
-.. table:: Floorplan figures (trial outline)
+.. list-table:: Floorplan figures (trial outline)
+   :header-rows: 1
 
-   ==================================== ===================
-   Item                                 Value
-   ==================================== ===================
-   Die                                  3,240 x 2,160 um
-   Core                                 3,220 x 2,140 um, 6.89 mm2
-   512x64 macro                         784.48 x 191.34 um
-   256x32 macro                         416.64 x 118.78 um
-   SRAM area                            1.70 mm2
-   Stack pitch and channel              251.34 um, 60 um
-   Stack footprint                      784.48 x 694.0 um, four of them 2.18 mm2
-   Bus bands                            two, 1,080 x 40 um
-   Clock switch site                    100 x 100 um at the die centre
-   Core less SRAM                       5.19 mm2
-   Floor left for cells                 4.62 mm2
-   ==================================== ===================
+   * - Item
+     - Value
+   * - Die
+     - 3,240 x 2,160 um
+   * - Core
+     - 3,220 x 2,140 um, 6.89 mm2
+   * - 512x64 macro
+     - 784.48 x 191.34 um
+   * - 256x32 macro
+     - 416.64 x 118.78 um
+   * - SRAM area
+     - 1.70 mm2
+   * - Stack pitch and channel
+     - 251.34 um, 60 um
+   * - Stack footprint
+     - 784.48 x 694.0 um, four of them 2.18 mm2
+   * - Bus bands
+     - two, 1,080 x 40 um
+   * - Clock switch site
+     - 100 x 100 um at the die centre
+   * - Core less SRAM
+     - 5.19 mm2
+   * - Floor left for cells
+     - 4.62 mm2
 
 The twelve macros stand in four corner stacks of three, flush with the core's
 corners. All macro pins are on the bottom edge in Metal2, so north stacks are
@@ -560,14 +652,15 @@ ns uncertainty and 5% on-chip variation, and a scan flop costs about 0.18 ns
 more. The long paths are the seam lanes' 256:1 reads, the multipliers, the
 CRC loop and the tracker update, and they are pipelined in the RTL.
 
-.. table:: Clock tree targets
+.. list-table:: Clock tree targets
+   :header-rows: 1
 
-   ========= ============================================================ ===============================
-   Tree      Target                                                       Plan
-   ========= ============================================================ ===============================
-   clk_core  insertion at most 3.0 ns from the clk_vid or clk_osc pin,    switch near the die centre,
-             in both rate modes within 0.3 ns of each other, skew at      buffered trunk, legs of equal
-             most 0.6 ns                                                  length
-   clk_vid   insertion at most 2.7 ns and skew at most 0.5 ns at the bus  spine down the corridor
-             flops
-   ========= ============================================================ ===============================
+   * - Tree
+     - Target
+     - Plan
+   * - clk_core
+     - insertion at most 3.0 ns from the clk_vid or clk_osc pin, in both rate modes within 0.3 ns of each other, skew at most 0.6 ns
+     - switch near the die centre, buffered trunk, legs of equal length
+   * - clk_vid
+     - insertion at most 2.7 ns and skew at most 0.5 ns at the bus flops
+     - spine down the corridor

@@ -119,7 +119,7 @@ module prc_ring
   logic gt_accept;
   logic gt_overrun;
   logic status_take;
-  logic core_left_reset;
+  logic core_busy_edge;
 
   assign write_frame_rows = reg_write & (reg_addr == REG_FRAME_ROWS);
   assign write_age_t = reg_write & (reg_addr == REG_AGE_T);
@@ -135,7 +135,10 @@ module prc_ring
   assign gt_accept = (write_gt_wdata | write_gt_rreq) & !gt_pending_q;
   assign gt_overrun = (write_gt_wdata | write_gt_rreq) & gt_pending_q;
   assign status_take = status_req_seen & !status_ack_q;
-  assign core_left_reset = core_busy_last & !live[2];
+  // the configuration goes to the core when it enters a reset, so that it is
+  // loaded during the tracker sweep before any port opens, and again when it
+  // leaves the sweep
+  assign core_busy_edge = core_busy_last ^ live[2];
 
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
@@ -237,7 +240,7 @@ module prc_ring
       cfg_hold_class_w <= {DEFAULT_W3, DEFAULT_W2, DEFAULT_W1, DEFAULT_W0};
       cfg_hold_gt_open <= 1'b0;
     end else begin
-      cfg_dirty_q <= write_frame_rows | write_age_t | write_class_w | write_gt_ctrl | core_left_reset | (cfg_dirty_q & !cfg_start);
+      cfg_dirty_q <= write_frame_rows | write_age_t | write_class_w | write_gt_ctrl | core_busy_edge | (cfg_dirty_q & !cfg_start);
       if (cfg_start) begin
         cfg_hold_frame_rows <= frame_rows_q;
         cfg_hold_age_t <= age_t_q;

@@ -11,14 +11,21 @@ held to 8 cycles, and the run fails on a longer one. The assertion
 ``decision_in_time`` in ``prc_region_tracker`` holds the same bound inside
 the RTL in every simulation.
 
-.. table:: Measured at commit db7e98f, in the simulator
+.. list-table:: Measured at commit db7e98f, in the simulator
+   :header-rows: 1
 
-   ========= ========== ================================ ========
-   ``LANES`` Decisions  Longest, pins to entry readable  Limit
-   ========= ========== ================================ ========
-   3         2,867      5 cycles                         8
-   4         2,867      5 cycles                         8
-   ========= ========== ================================ ========
+   * - ``LANES``
+     - Decisions
+     - Longest, pins to entry readable
+     - Limit
+   * - 3
+     - 2,867
+     - 5 cycles
+     - 8
+   * - 4
+     - 2,867
+     - 5 cycles
+     - 8
 
 The run covers host and readback frames, back-pressure on both ports, short
 frames, a rate-switch abandon, a clk_vid loss and a core reset in mid-frame.

@@ -7,7 +7,7 @@ by name. The area with scan flops counts every flop at the area of
 ``sg13g2_sdfrbpq_1`` (63.504 um2), since flops are swapped after the
 floorplan.
 
-.. code-block:: none
+::
 
    standard cells                            95449
    standard-cell area                    2402172.5 um2
@@ -25,15 +25,29 @@ lanes need 2.94 mm2, 2.7% over, so ``LANES`` is 3. The plan's first form of
 the rule, 62% of all core area less SRAM (3.22 mm2), would have passed four
 lanes that fill their regions to about 91% before clock and hold buffers.
 
-.. table:: Synthesis at both lane counts
+.. list-table:: Synthesis at both lane counts
+   :header-rows: 1
 
-   ========= ============ ===================== ================= =============
-   ``LANES`` cells        cell area with scan   flops             worst slack
-   ========= ============ ===================== ================= =============
-   4         95,449       2.936 mm2             36,785            -1.38 ns
-   3         76,617       2.311 mm2             28,821            -1.33 ns
-   3 (kept)  81,431       2.354 mm2             28,881            -1.29 ns
-   ========= ============ ===================== ================= =============
+   * - ``LANES``
+     - cells
+     - cell area with scan
+     - flops
+     - worst slack
+   * - 4
+     - 95,449
+     - 2.936 mm2
+     - 36,785
+     - -1.38 ns
+   * - 3
+     - 76,617
+     - 2.311 mm2
+     - 28,821
+     - -1.33 ns
+   * - 3 (kept)
+     - 81,431
+     - 2.354 mm2
+     - 28,881
+     - -1.29 ns
 
 The last row keeps the boundaries of the seam lanes and bus stages, so that
 their cells carry instance paths for the placement regions. It costs 6% more

@@ -1,18 +1,52 @@
-========
+=========
 Run table
-========
+=========
 
 Each row is one run of the flow at full size. Setup figures are at the slow
 corner in high_rate mode unless noted, with OCV and uncertainty, and ideal
 clocks before the clock tree. Hold, overflow and DRC are given once the run
 reaches the stage that has them.
 
-.. table::
+.. list-table::
+   :header-rows: 1
 
-   ===================== ======= ==================== ========= ======== ====== ========= ===== ================== ===============================
-   Run                   Commit  Stage reached        WNS (ns)  TNS (ns) Hold   Overflow  DRC   Cell area          Record
-   ===================== ======= ==================== ========= ======== ====== ========= ===== ================== ===============================
-   synth-lanes4          1a6fc9f synthesis            -1.38     -139.0   n/a    n/a       n/a   2.936 mm2 (scan)   first-synthesis
-   synth-lanes3          1a6fc9f synthesis, LANES 3   -1.29     -85.8    n/a    n/a       n/a   2.354 mm2 (scan)   first-synthesis
-   place-lanes3          a157bce detailed placement   +0.109    0.000    n/a    n/a       n/a   2.509 mm2          trial-placement
-   ===================== ======= ==================== ========= ======== ====== ========= ===== ================== ===============================
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+     - Record
+   * - synth-lanes4
+     - 1a6fc9f
+     - synthesis
+     - -1.38
+     - -139.0
+     - n/a
+     - n/a
+     - n/a
+     - 2.936 mm2 (scan)
+     - first-synthesis
+   * - synth-lanes3
+     - 1a6fc9f
+     - synthesis, LANES 3
+     - -1.29
+     - -85.8
+     - n/a
+     - n/a
+     - n/a
+     - 2.354 mm2 (scan)
+     - first-synthesis
+   * - place-lanes3
+     - a157bce
+     - detailed placement
+     - +0.109
+     - 0.000
+     - n/a
+     - n/a
+     - n/a
+     - 2.509 mm2
+     - trial-placement

@@ -25,9 +25,9 @@ module kilrush_prc_tb;
   logic                clk_osc = 1'b0;
   logic                clk_ring = 1'b0;
   logic                scan_clk = 1'b0;
-  logic                rst_vid_n = 1'b0;
-  logic                rst_core_n = 1'b0;
-  logic                rst_ring_n = 1'b0;
+  logic                rst_vid_n = 1'b1;
+  logic                rst_core_n = 1'b1;
+  logic                rst_ring_n = 1'b1;
   logic                rate_sel = 1'b1;
   logic                test_mode = 1'b0;
   logic                scan_en = 1'b0;
@@ -175,6 +175,7 @@ module kilrush_prc_tb;
   end
 
   // clk_core_px: source of every edge, phases, switch timing
+  bit switch_deferred = 1'b0;
   realtime core_edge_time = -1.0;
   realtime vid_core_rise_time = -1.0;
   int      core_rise_source = 0;
@@ -247,7 +248,9 @@ module kilrush_prc_tb;
             loss_worst = (now - loss_start) / (2.0 * osc_half);
           loss_pending = 1'b0;
           model.vid_loss();
-        end else
+        end else if (running == SOURCE_VID)
+          switch_deferred = 1'b1;
+        else
           model.rate_switch();
         source_changes++;
       end
@@ -354,9 +357,24 @@ module kilrush_prc_tb;
     end
   end
 
+  // rb_ready may stay high for the first three clk_core edges from clk_vid,
+  // until the core's synchronizers see the switch, and the words taken there
+  // still belong to the frame that the switch abandons
+  localparam int RB_VID_EDGES = 3;
+
+  int rb_vid_edges = 0;
+
   always @(negedge clk_core_rb) begin
-    if (rb_taken && (core_rise_source & SOURCE_OSC) == 0)
-      fail("readback word taken on a clk_core edge from clk_vid");
+    if ((core_rise_source & SOURCE_OSC) != 0)
+      rb_vid_edges = 0;
+    else
+      rb_vid_edges++;
+    if (rb_taken && (core_rise_source & SOURCE_OSC) == 0 && rb_vid_edges > RB_VID_EDGES)
+      fail("readback word taken on a clk_core edge from clk_vid after the core saw the switch");
+    if (switch_deferred && rb_vid_edges >= RB_VID_EDGES) begin
+      model.rate_switch();
+      switch_deferred = 1'b0;
+    end
     if (rb_flush || (rb_withdraw && rb_ready === 1'b0)) begin
       rb_queue.delete();
       rb_flush = 1'b0;
@@ -690,11 +708,15 @@ module kilrush_prc_tb;
     fail("STATUS.gt_busy stays set");
   endtask
 
+  // core events reach the sticky bits within 20 clk_ring cycles
+  localparam real STATUS_SETTLE_NS = 1000.0;
+
   // checks STATUS against the model, live bits as given
   task automatic check_status(logic [3:0] live_expect, logic [3:0] live_care);
     logic [31:0] value;
     model.live_expect = live_expect;
     model.live_care = live_care;
+    #(STATUS_SETTLE_NS);
     ring_read(ADDR_STATUS, value);
     model.live_care = '0;
   endtask
@@ -1316,6 +1338,7 @@ module kilrush_prc_tb;
     host_flush = 1'b1;
     host_enable = 1'b0;
     rb_enable = 1'b1;
+    #(STATUS_SETTLE_NS);
     ring_read(ADDR_STATUS, value, 32'h0000_0F03);
     if (value[1:0] == 2'b00)
       fail("neither abandon bit set after a switch cut by a clk_vid stop");
@@ -1636,6 +1659,13 @@ module kilrush_prc_tb;
     bus_sent[0] = '0;
     bus_sent[1] = '0;
     model = new(LANES);
+
+    // resets fall just after time zero, so that every reset flop sees the edge
+    // in four-state simulation, also those whose clock does not run yet
+    #0.001;
+    rst_vid_n = 1'b0;
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
 
     self_test = model_self_test();
     if (self_test != "")
