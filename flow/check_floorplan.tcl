@@ -555,6 +555,53 @@ while {[llength $pending] > 0} {
 judge scan_enable_tree [expr {$reached == $scan_flops && $overloaded == 0}] \
   "$reached of $scan_flops scan flop enables reached from $scan_enable, $overloaded nets over 8 loads"
 
+# macros legal: placed, inside the core, on the manufacturing grid, apart
+set grid [[$db getTech] getManufacturingGrid]
+if {$grid <= 0} {
+  set grid 1
+}
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [plain_name $inst]
+  if {![$inst isPlaced]} {
+    lappend illegal "$name unplaced"
+  } elseif {![inside $box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]} {
+    lappend illegal "$name outside the core"
+  } elseif {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    lappend illegal "$name off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [string compare [$inst getName] [$other getName]] < 0} {
+      set obox [$other getBBox]
+      if {[overlaps $box [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]]} {
+        lappend illegal "$name overlaps [plain_name $other]"
+      }
+    }
+  }
+}
+judge macros_legal [expr {[llength $illegal] == 0}] \
+  "[llength $macros] macros placed inside the core, on the grid, apart [lrange $illegal 0 3]"
+
+# supplies: every supply pin of every instance on a supply net
+set floating 0
+set first_floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      incr floating
+      if {$first_floating eq {}} {
+        set first_floating "[plain_name $inst]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+judge supply_pins [expr {$floating == 0}] "$floating supply pins off a supply net $first_floating"
+
 if {$failures > 0} {
   puts "check_floorplan: $failures checks failed"
   exit 1
