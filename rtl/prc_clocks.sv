@@ -83,8 +83,9 @@ module prc_clocks (
   );
 
   // a clk_vid loss clears the vid leg at once, and the release waits for
-  // clk_vid edges
-  assign switch_vid_clear_n = rst_core_n & !vid_lost;
+  // clk_vid edges; in test mode the loss flop is a scan flop like any other
+  // and must not clear its neighbours while patterns shift through it
+  assign switch_vid_clear_n = rst_core_n & (test_mode | !vid_lost);
 
   prc_reset_sync u_switch_vid_reset (
     .clk(clk_vid_fall),
@@ -128,7 +129,7 @@ module prc_clocks (
     .clk_out(clk_core)
   );
 
-  assign host_block = vid_lost;
+  assign host_block = vid_lost & !test_mode;
 
   // domain resets
   prc_reset_sync u_core_reset (

@@ -139,7 +139,13 @@ module prc_region_tracker
         entry <= entry_next;
         entry_word <= row_word + 10'(word_offset);
         entry_slot <= slot;
-        decided[decide_set][2*decide_col +: 2] <= class_next;
+        for (int set = 0; set < 2; set++) begin
+          for (int col = 0; col < TILE_COLS; col++) begin
+            if (decide_set == 1'(set) && decide_col == 4'(col)) begin
+              decided[set][2*col +: 2] <= class_next;
+            end
+          end
+        end
       end
     end
   end
@@ -356,8 +362,10 @@ module prc_region_tracker
           if (return_index[2] == 3'(w)) begin
             old_entry[3*w + s] <= read_data[SLOT_BITS*s +: ENTRY_BITS];
           end
-          if (return_index[2] == 3'(w + 3)) begin
-            below[return_set[2]][2*(3*w + s) +: 2] <= read_data[SLOT_BITS*s +: 2];
+          for (int set = 0; set < 2; set++) begin
+            if (return_index[2] == 3'(w + 3) && return_set[2] == 1'(set)) begin
+              below[set][2*(3*w + s) +: 2] <= read_data[SLOT_BITS*s +: 2];
+            end
           end
         end
       end
