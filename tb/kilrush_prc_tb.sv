@@ -1618,6 +1618,25 @@ module kilrush_prc_tb;
     if (bus_words < 500)
       fail("too few bus words checked");
     $display("bus: %0d words checked, first word after a release at edge %0d at most", bus_words, bus_fill_worst);
+
+    // test mode: scan_clk reaches both forwarded clocks through the clk_core
+    // test mux, with the functional checks off
+    armed = 1'b0;
+    ring_armed = 1'b0;
+    core_armed = 1'b0;
+    test_mode = 1'b1;
+    repeat (4) @(posedge scan_clk);
+    for (int i = 0; i < 16; i++) begin
+      #10.0;
+      if (clk_core_px !== scan_clk || clk_core_rb !== scan_clk)
+        fail("in test mode clk_core_px or clk_core_rb does not follow scan_clk in its high phase");
+      #20.0;
+      if (clk_core_px !== scan_clk || clk_core_rb !== scan_clk)
+        fail("in test mode clk_core_px or clk_core_rb does not follow scan_clk in its low phase");
+      @(posedge scan_clk);
+    end
+    test_mode = 1'b0;
+    $display("test mode: clk_core_px and clk_core_rb follow scan_clk");
   endtask
 
   task automatic run_low_rate();
