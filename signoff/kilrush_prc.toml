@@ -1,4 +1,4 @@
-include = "signoff/kilrush_prc.limits.toml"
+include = ["signoff/kilrush_prc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # a flat block of about 100,000 cells and 12 SRAMs
@@ -96,10 +96,9 @@ reason = "flops are swapped for scan flops after the floorplan and the chains ar
 [power]
 workload = "test=workload,seed=1"
 mode = "high_rate"
-# Feed points go here as sources.VDD and sources.VSS, one [layer, x, y] each, where the chip's TopMetal2
-# straps (a VDD and VSS pair every 400 um of height, the first pair centred 200 um above the south core
-# edge) cross the block's TopMetal1 straps of the same net. make power-sources writes them from the
-# grid into build/flow/power_sources.toml.
+# The feed points, where the chip's TopMetal2 straps (a VDD and VSS pair every 400 um of height, the
+# first pair centred 200 um above the south core edge) cross the block's TopMetal1 straps of the same
+# net, are in the included power_sources.toml, which make power-sources writes from the grid.
 
 # port budgets in shift, on scan_clk; the functional ports keep their own figures
 [[timing.port]]
