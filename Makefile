@@ -9,13 +9,18 @@ export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_MODE_SDC_DIR
 
 MODES := high_rate low_rate scan_shift
 MODE_SDCS := $(foreach mode,$(MODES),$(FLOW_MODE_SDC_DIR)/$(mode).sdc)
+CONSTRAINTS := $(sort $(wildcard $(FLOW_MODE_SDC_DIR)/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/eqcheck.mk
+include tools/checks.mk
 
 .PHONY: all floorplan place timing power-sources picture doc-picture check-floorplan \
-  check-floorplan-fails early ci clean-flow FORCE
+  check-floorplan-fails early cts route route-check gds clock-report clock-judge clock-report-fails signoff ci \
+  clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place timing power-sources picture check-floorplan early
@@ -55,8 +60,63 @@ $(eval $(call stage,5_place_global,place_global,$(FLOW_OUT)/4_pdn.def $(FLOW_SDC
 $(eval $(call stage,6_scan_stitch,scan_stitch,$(FLOW_OUT)/5_place_global.def $(FLOW_SDC)))
 $(eval $(call stage,7_place_detail,place_detail,$(FLOW_OUT)/6_scan_stitch.def $(FLOW_SDC)))
 
+$(eval $(call stage,8_cts,cts,$(FLOW_OUT)/7_place_detail.def $(FLOW_SDC)))
+$(eval $(call stage,9_cts_repair,cts_repair,$(FLOW_OUT)/8_cts.def $(CONSTRAINTS)))
+$(eval $(call stage,10_route_global,route_global,$(FLOW_OUT)/9_cts_repair.def $(CONSTRAINTS)))
+$(eval $(call stage,11_route_detail,route_detail,$(FLOW_OUT)/10_route_global.def $(CONSTRAINTS)))
+$(eval $(call stage,12_fill,fill,$(FLOW_OUT)/11_route_detail.def))
+
 floorplan: $(FLOW_OUT)/4_pdn.def
 place: $(FLOW_OUT)/7_place_detail.def
+cts: $(FLOW_OUT)/9_cts_repair.def
+
+# final DEF, netlist, SDC of each mode and extracted timing for sign-off and hand-off
+$(FLOW_OUT)/final.sum: $(FLOW_OUT)/12_fill.def $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl FORCE
+	$(call stamp,$(PNR_VERSION),$(FLOW_OUT)/12_fill.def $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl)
+
+$(FLOW_OUT)/final.def: $(FLOW_OUT)/final.sum
+	$(call run,final,flow/final.tcl,$(PNR))
+	@cat $(FLOW_OUT)/final_timing.txt
+
+route: $(FLOW_OUT)/final.def
+
+# router violations, unrouted nets and negative slack, each unless signoff/pending lists it
+route-check: $(FLOW_OUT)/final.def
+	python3 flow/route_check.py $(FLOW_OUT) signoff/pending
+
+# the kit's cell and SRAM layouts merged under the routed DEF
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FLOW_OUT)/final.def $@ > $(FLOW_OUT)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
+	@cat $(FLOW_OUT)/gds.log
+
+gds: $(FLOW_OUT)/final.gds
+
+# clock insertion and skew by mode and corner, one session each with the three corners
+# side by side, then the judgement. clock-judge measures the layout that FLOW_OUT holds.
+clock-report: $(FLOW_OUT)/final.def
+	@$(MAKE) --no-print-directory clock-judge
+
+clock-judge:
+	@rm -rf $(FLOW_OUT)/clock
+	@for mode in high_rate low_rate; do \
+	  for corner in slow typical fast; do \
+	    FLOW_MODE=$$mode FLOW_CORNER=$$corner $(CLOCK_REPORT) > $(FLOW_OUT)/clock_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	tclsh flow/clock_report.tcl
+
+# the report must fail on the routed layout with the west root of the clk_core trunk made a weak buffer
+clock-report-fails: $(FLOW_OUT)/final.def
+	@mkdir -p $(FLOW_OUT)/broken
+	sed -E 's/^( *- clk_core_trunk_west_buffer )sg13g2_buf_16 /\1sg13g2_buf_1 /' $(FLOW_OUT)/final.def > $(FLOW_OUT)/broken/final.def
+	@cmp -s $(FLOW_OUT)/final.def $(FLOW_OUT)/broken/final.def \
+	  && { echo "clock-report-fails: no trunk root found to weaken"; exit 1; } || true
+	@ln -sf ../final.spef $(FLOW_OUT)/broken/final.spef
+	@if $(MAKE) --no-print-directory clock-judge FLOW_OUT=$(FLOW_OUT)/broken > $(FLOW_OUT)/broken/clock.log 2>&1; then \
+	  echo "clock-report passed a broken trunk"; exit 1; \
+	else grep "FAIL" $(FLOW_OUT)/broken/clock.log | head; echo "clock-report failed on the broken trunk, as it must"; fi
 
 # placed timing by mode at the slow corner, with the failing paths by unit
 $(FLOW_OUT)/timing.sum: $(FLOW_OUT)/7_place_detail.def $(MODE_SDCS) $(FLOW_COMMON) flow/timing.tcl FORCE
@@ -78,13 +138,13 @@ $(FLOW_OUT)/timing/summary.txt: $(FLOW_OUT)/timing.sum
 
 timing: $(FLOW_OUT)/timing/summary.txt
 
-# feed points of the supply for sign-off's drop analysis
-$(FLOW_OUT)/power_sources.toml: $(FLOW_OUT)/4_pdn.def $(FLOW_COMMON) flow/feed_points.tcl
+# feed points of the supply for sign-off's drop analysis, a generated file that is committed
+signoff/power_sources.toml: $(FLOW_OUT)/4_pdn.def $(FLOW_COMMON) flow/feed_points.tcl
 	FLOW_DEF=$(FLOW_OUT)/4_pdn.def $(OPENROAD) flow/feed_points.tcl > $(FLOW_OUT)/feed_points.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/feed_points.log; exit 1; }
 	@tail -3 $(FLOW_OUT)/feed_points.log
 
-power-sources: $(FLOW_OUT)/power_sources.toml
+power-sources: signoff/power_sources.toml
 
 $(FLOW_OUT)/$(DESIGN).png: $(FLOW_OUT)/7_place_detail.def $(FLOW_COMMON) flow/picture.tcl
 	FLOW_DEF=$< FLOW_PICTURE=$@ $(VIEWER) flow/picture.tcl > $(FLOW_OUT)/picture.log 2>&1 \
@@ -123,8 +183,21 @@ early: $(FLOW_OUT)/7_place_detail.def
 # every part runs, and the flow as far as it goes, before the verdict
 ci:
 	@status=0; \
-	taskset -c $(PNR_CPUS) signoff run -j $(PNR_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench || status=1; \
+	taskset -c $(PNR_CPUS) signoff run -j $(PNR_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage || status=1; \
 	$(MAKE) -k place early check-floorplan || status=1; \
+	$(MAKE) route-check || status=1; \
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(FLOW_OUT)/final.v || status=1; \
+	$(MAKE) -k reset-sim scan-sim || status=1; \
+	exit $$status
+
+# the whole level from a clean flow folder to GDS, the sign-off command on it, then the
+# project's own checks on the same layout
+signoff:
+	rm -rf $(FLOW_OUT)
+	$(MAKE) gds power-sources
+	@status=0; \
+	taskset -c $(PNR_CPUS) signoff run -j $(PNR_THREADS) $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k clock-report check-floorplan route-check reset-sim scan-sim || status=1; \
 	exit $$status
 
 clean-flow:

@@ -16,10 +16,62 @@ proc load_stage {stage} {
   read_db $::out_dir/$stage.odb
 }
 
+# a stage after the tree, timed in every mode at each corner; the constraints
+# read the tree's latencies, so parasitics are estimated before they are read
+proc load_scenes {stage {corners {}}} {
+  if {$corners eq {}} {
+    set corners $::flow_corners
+  }
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::sram_lefs {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty $lib
+    }
+  }
+  read_db $::out_dir/$stage.odb
+  source $::rc_script
+  set_routing_layers -signal $::min_route_layer-$::max_route_layer
+  estimate_parasitics -placement
+
+  set ::clock_tree_built 1
+  foreach mode $::flow_modes {
+    read_sdc -mode $mode $::mode_sdc_dir/$mode.sdc
+  }
+  foreach mode $::flow_modes {
+    foreach corner $corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_libs]
+    }
+  }
+}
+
+# worst setup and hold slack of each scene
+proc report_scenes {} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts [format "%-20s setup %8.3f ns tns %10.3f ns  hold %8.3f ns tns %10.3f ns" $name \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+}
+
 # the database is for the next stage, the DEF for open tools and sign-off
 proc save_stage {stage} {
   write_db $::out_dir/$stage.odb
   write_def $::out_dir/$stage.def
+}
+
+# supplies, SRAM array and periphery on one VDD
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+  global_connect
 }
 
 proc dbu {microns} {

@@ -1,13 +1,7 @@
 source flow/load.tcl
 load_stage 3_scan_swap
 
-# supplies, SRAM array and periphery on one VDD
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core: rails and TopMetal1 straps, which are the block pins

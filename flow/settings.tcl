@@ -20,7 +20,20 @@ foreach master $sram_masters {
   lappend sram_lefs $kit/sg13g2_sram/lef/$master.lef
   lappend slow_libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set typical_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $sram_masters {
+  lappend fast_libs $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+  lappend typical_libs $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
+set cell_gds $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set sram_gds {}
+foreach master $sram_masters {
+  lappend sram_gds $kit/sg13g2_sram/gds/$master.gds
+}
 set rc_script $platform/setRC.tcl
+set extraction_rules $platform/IHP_rcx_patterns.rules
+set layer_map $platform/sg13g2.map
 set site CoreSite
 
 # floorplan
@@ -51,7 +64,7 @@ set switch_site_size 100.0
 set switch_pattern {u_clocks*}
 set lane_pattern {g_lane\[%d\]*u_seam*}
 set output_strip_width 120.0
-set lane_density 0.70
+set lane_density 0.60
 set lane_region_gap 10.0
 
 # pins: N and S use both vertical layers, E and W the horizontal one
@@ -88,6 +101,7 @@ set sram_strap_pitch 12.0
 set chip_strap_pitch 400.0
 set chip_strap_first 200.0
 set chip_strap_offset 10.0
+set power_sources_file signoff/power_sources.toml
 
 # scan
 set scan_chains 40
@@ -107,10 +121,40 @@ set synchronizer_patterns {*_sync.stage* *_reset.stage*}
 
 # placement
 set place_density 0.70
+set register_offset 4.0
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
 set utilization_start_max 0.62
 set utilization_placed_max 0.70
 set region_density_max 0.85
+
+# clock trees
+set clock_buffer sg13g2_buf_16
+set gate_driver sg13g2_buf_16
+set forwarded_buffer sg13g2_buf_4
+set delay_buffer sg13g2_buf_4
+set delay_buffer_step 0.12
+set tree_buffers {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_cluster_size 8
+set tree_rule root_only
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set core_root_pin {u_clocks.u_core_mux.u_out_nand.u_cell/Y}
+set bus_root_pin {u_clocks.u_vid_mux.u_out_nand.u_cell/Y}
+set leg_ports {clk_vid clk_osc}
+set other_clock_ports {clk_ring scan_clk}
+set forwarded_ports {clk_core_rb clk_core_px}
+set trunk_levels 2
+set bus_pattern {u_bus_pipe*stage[12]_q*}
+
+# timing after the tree: every mode at the slow and fast corners
+set flow_modes {high_rate low_rate scan_shift}
+set flow_corners {slow fast}
+set hold_margin 0.1
+
+# routing
+set layer_adjustments {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # timing by mode, slow corner
 set mode_sdc_dir constraints
