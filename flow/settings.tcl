@@ -148,7 +148,8 @@ set bus_pattern {u_bus_pipe*stage[12]_q*}
 # timing after the tree: every mode at the slow and fast corners
 set flow_modes {high_rate low_rate scan_shift}
 set flow_corners {slow fast}
-set hold_margin 0.1
+# sign-off's extraction at the fast corner reads hold about 0.06 ns worse than the flow's
+set hold_margin 0.15
 
 # routing
 set layer_adjustments {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.1}
