@@ -50,3 +50,13 @@ reaches the stage that has them.
      - n/a
      - 2.509 mm2
      - trial-placement
+   * - route-first
+     - 2c4c4f4
+     - GDS, whole sign-off run
+     - +0.112
+     - 0.000
+     - +0.075 (fast)
+     - 0
+     - 0
+     - 3.006 mm2
+     - routed-layout, signoff-first
