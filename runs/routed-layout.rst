@@ -107,3 +107,22 @@ derates, SRAM clock pins included):
 The report fails, as it must, on a copy of the layout whose west trunk root is
 a ``sg13g2_buf_1`` in place of the ``sg13g2_buf_16``: 4.12 ns insertion and
 1.83 ns skew.
+
+Project checks on the routed netlist
+------------------------------------
+
+The same flow was run again at commit 15e5409 with the hold margin at
+0.15 ns from the start, as CI runs it, into a second flow folder. Its route
+check passed with no router violation, no unrouted net and no negative slack
+in the flow's own timing. On that routed netlist:
+
+- ``make scan-sim`` shifted a pattern through all 40 chains in test mode
+  (longest 761 flops) with no wrong or unknown bit: SCAN PASS. Before the
+  loss flop was gated by ``test_mode`` (commit bc24678), chains 20 and 26 lost
+  half their bits, because that scan flop cleared the vid leg and the host
+  guard asynchronously while patterns shifted through it.
+- ``make reset-sim`` passed in four states on the RTL in the high-rate,
+  low-rate and clk_vid-absent cases: no control output is unknown after
+  reset, and clk_core_px runs at its source's period.
+- ``make eqcheck`` proved the routed netlist of the sign-off run equal to the
+  RTL with ``scan_en`` held at 0 and the scan outputs left out.
