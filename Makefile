@@ -1,6 +1,10 @@
 DESIGN := kilrush_prc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
+# kit and platform folders of this machine, where the environment does not give them
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 FLOW_OUT ?= build/flow
 FLOW_NETLIST ?= build/synth/$(DESIGN).v
 FLOW_SDC ?= build/synth/$(DESIGN).sdc
