@@ -26,6 +26,10 @@ than guess their outcome.
    FAIL  slack        56 of 60 items passed, 1216 s
    PASS  macros       11 of 11 items passed, 1497 s
    PASS  power        5 of 5 items passed, 1677 s
+   PASS  exceptions   3 of 3 items passed, 2104 s
+   FAIL  clocks       25 of 27 items passed, 2108 s
+   PASS  constrained  26 of 26 items passed, 2111 s
+   PASS  sdc          35 of 35 items passed, 2112 s
 
 Misses
 ======
@@ -49,16 +53,23 @@ Each miss stands in signoff/pending with its figure and cause.
        ``g_row[88].row_gain[17]/SCD``); the flow's own extraction reads
        these paths about 0.1 ns better than sign-off's, so the 0.15 ns hold
        margin was not enough
+   * - port skew, scan_shift, slow and typical corners
+     - 1.89 ns from the mean against 1.2 ns (121 of 698 port registers) at
+       slow, 1.29 ns at typical
+     - in shift, scan_clk reaches the short clk_osc, clk_vid and clk_ring
+       trees about 1.9 ns before the mean of the clk_core tree; the trees are
+       balanced only for the functional modes
    * - slew, every mode, slow and typical corners
      - 0.98 ns against 0.595 ns (slow), 0.60 ns against 0.476 ns (typical)
      - one pin, ``u_line_buffer.u_set1_ram0`` ``A_DIN[3]``, driven over a long
        wire into the south-west stack with no buffer
 
 The flow's route check passed the same layout with no negative slack, so the
-difference lies between the flow's extraction and sign-off's. The three
+difference lies between the flow's extraction and sign-off's. The timing
 misses are small and local, and the next step is a scripted ECO stage on the
 routed database: a buffer at the SRAM data pin, hold delay cells on the 21
-scan paths, and the read register moved to the macro pin.
+scan paths, the read register moved to the macro pin, and delay on the short
+trees' scan_clk legs so that shift sees the trees balanced.
 
 The power check ran the workload at clk_osc 25 ns, where the high_rate mode
 signs it off at 23.8 ns; the figure is noted, not failed.
