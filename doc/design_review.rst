@@ -133,5 +133,9 @@ held against the plan as written and are fixed in the specification.
 
 Not reached by either reading: scan entry and exit, tile decisions under
 back-pressure and malformed frames, and the reset bypass of the reset
-synchronizers in scan shift. The interface document settles the behaviour of
-the first two, and the testbench covers them.
+synchronizers in scan shift. The interface document settles tile decisions
+under back-pressure and malformed frames, and the testbench's stall and
+framing runs cover them. Scan shift is covered by the scan shift simulation
+through every chain, which holds the resets inactive, so no run yet applies a
+reset in shift or checks entry into and exit from test mode beyond the
+bench's check that scan_clk reaches the forwarded clocks.
