@@ -31,6 +31,12 @@ than guess their outcome.
    PASS  constrained  26 of 26 items passed, 2111 s
    PASS  sdc          35 of 35 items passed, 2112 s
 
+When this record was last written (06:22, 62 minutes into the run) these
+checks had not reported: rtl, gatesim, mutants, routing, ir, drc, lvs,
+goals, faults and record. DRC with the kit's extra rules and LVS in Magic
+were running. Their outcome is not known here, and the run is not a
+sign-off until they have reported.
+
 Misses
 ======
 
