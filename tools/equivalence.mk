@@ -1,4 +1,4 @@
-EQCHECK_NETLIST ?= $(SYNTH_DIR)/kilrush_prc.v
+EQUIV_NETLIST ?= $(SYNTH_DIR)/kilrush_prc.v
 EQCHECK_DIR := $(SYNTH_DIR)/eqcheck
 EQCHECK_THREADS ?= 8
 EQCHECK_CPUS ?= 0-7
@@ -14,14 +14,14 @@ $(EQCHECK_DIR)/in/ref.v: $(SYNTH_DIR)/inputs.sha256
 	    --findings $(@D)/ref.found -o $@ $(SYNTH_SOURCES) > $(EQCHECK_DIR)/ref.log 2>&1 \
 	    || { tail -n 20 $(EQCHECK_DIR)/ref.log; exit 1; }
 
-.PHONY: eqcheck
-eqcheck: $(EQCHECK_DIR)/in/ref.v $(EQCHECK_NETLIST) $(SYNTH_DIR)/kilrush_prc.v
+.PHONY: equivalence
+equivalence: $(EQCHECK_DIR)/in/ref.v $(EQUIV_NETLIST) $(SYNTH_DIR)/kilrush_prc.v
 	rm -rf $(EQCHECK_DIR)/in/stages $(EQCHECK_DIR)/report.json
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); head, end, body = text.partition(");"); \
 	    head = re.sub(r"\bscan_out\s*,\s*|,\s*scan_out\b", "", head, count=1); \
 	    body = re.sub(r"\boutput(\s*\[[^]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", body, count=1); \
-	    open(sys.argv[2], "w").write(head + end + body)' $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/net.v
+	    open(sys.argv[2], "w").write(head + end + body)' $(EQUIV_NETLIST) $(EQCHECK_DIR)/in/net.v
 	@golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQCHECK_DIR)/in/ref.found; then \
 	    golden_x=dont_care; echo "eqcheck: the reference holds unknown values, so they are taken as don't care"; fi; \
