@@ -19,7 +19,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 include tools/synth.mk
 include tools/pnr.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/checks.mk
 
 .PHONY: all floorplan place timing power-sources picture doc-picture check-floorplan \
@@ -190,7 +190,7 @@ ci:
 	taskset -c $(PNR_CPUS) signoff run -j $(PNR_THREADS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage || status=1; \
 	$(MAKE) -k place early check-floorplan || status=1; \
 	$(MAKE) route-check || status=1; \
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(FLOW_OUT)/final.v || status=1; \
+	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_OUT)/final.v || status=1; \
 	$(MAKE) -k reset-sim scan-sim || status=1; \
 	exit $$status
 

@@ -124,5 +124,5 @@ in the flow's own timing. On that routed netlist:
 - ``make reset-sim`` passed in four states on the RTL in the high-rate,
   low-rate and clk_vid-absent cases: no control output is unknown after
   reset, and clk_core_px runs at its source's period.
-- ``make eqcheck`` proved the routed netlist of the sign-off run equal to the
+- ``make equivalence`` proved the routed netlist of the sign-off run equal to the
   RTL with ``scan_en`` held at 0 and the scan outputs left out.
