@@ -638,6 +638,105 @@ for {set round 0} {$round < 2} {incr round} {
   }
   puts [format "cts: gated registers at %.3f ns, %d delay buffers added in round %d" $target $added $round]
 }
+
+# In shift, scan_clk reaches every root through its test mux, and the clk_vid, clk_osc
+# and clk_ring trees are about 1 to 2 ns shorter than the clk_core tree. Buffers on the
+# scan_clk input of their test muxes bring their registers to the clk_core registers'
+# mean arrival, so that the port registers of every tree shift together. The functional
+# clocks do not pass these buffers.
+proc tree_registers {net inverted} {
+  set found {}
+  foreach sink [sinks_of $net] {
+    set inst [$sink getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in $::clock_gate_masters && [[$sink getMTerm] getName] eq "CLK"} {
+      lappend found {*}[tree_registers [[$inst findITerm GCLK] getNet] $inverted]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      lappend found {*}[tree_registers [[$inst findITerm X] getNet] $inverted]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      lappend found {*}[tree_registers [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    } else {
+      set pin [get_pins -quiet "[$inst getName]/[[$sink getMTerm] getName]"]
+      if {$pin ne {} && [get_property $pin is_register_clock]} {
+        lappend found [list $sink $inverted]
+      }
+    }
+  }
+  return $found
+}
+
+# mean delay from a root pin to its registers' clock pins
+proc tree_delay {root} {
+  set pin [get_pins "[[$root getInst] getName]/[[$root getMTerm] getName]"]
+  set registers [tree_registers [$root getNet] 0]
+  set total 0.0
+  foreach entry $registers {
+    lassign $entry iterm inverted
+    if {$inverted} {
+      set start [get_property $pin arrival_max_fall]
+    } else {
+      set start [get_property $pin arrival_max_rise]
+    }
+    set total [expr {$total + [arrival $iterm] - $start}]
+  }
+  return [list [expr {$total / max(1, [llength $registers])}] [llength $registers]]
+}
+
+# the test mux input that scan_clk drives through its leg buffers
+proc scan_input {mux} {
+  set inst [[find_iterm u_clocks.${mux}.u_test_nand.u_cell/Y] getInst]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $::scan_clock_port} {
+          return $iterm
+        }
+      }
+      set driver {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match sg13g2_buf_* [[[$other getInst] getMaster] getName]]} {
+          set driver [[$other getInst] findITerm A]
+        }
+      }
+      if {$driver eq {}} {
+        break
+      }
+      set net [$driver getNet]
+    }
+  }
+  error "cts: no scan_clk input found on $mux"
+}
+
+# scan_clk as a clock of this session only, so that the test mux inputs have arrivals
+create_clock -name scan_clk -period 40.0 [get_ports $scan_clock_port]
+set_propagated_clock [get_clocks scan_clk]
+
+set core_root [find_iterm $core_root_pin]
+set core_input [scan_input u_core_mux]
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  lassign [tree_delay $core_root] core_delay core_count
+  set added 0
+  foreach mux $short_tree_muxes {
+    set root [find_iterm u_clocks.${mux}.u_out_nand.u_cell/Y]
+    lassign [tree_delay $root] delay count
+    set input [scan_input $mux]
+    set offset [expr {[arrival $input] - [arrival $core_input]}]
+    set needed [expr {$core_delay - $delay - $offset}]
+    set buffers [delay_count $needed 0.0]
+    puts [format "cts: %s tree %.3f ns over %d registers, clk_core tree %.3f ns, scan_clk %.3f ns later, %d buffers added" \
+      $mux $delay $count $core_delay $offset $buffers]
+    if {$buffers > 0} {
+      delay_chain scan_clk_delay_${mux}_$round $input $buffers
+      incr added $buffers
+    }
+  }
+  puts "cts: $added scan_clk delay buffers added in round $round"
+}
 foreach net $tree_level_nets {
   $net setDoNotTouch 1
 }

@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_scenes 12_fill
+load_scenes 13_eco
 
 # views for sign-off and hand-off, written before extraction
 write_db $out_dir/final.odb
@@ -26,6 +26,7 @@ foreach net [$block getNets] {
 }
 
 # extracted timing of every scene
+use_kit_via_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out_dir/final.spef
 read_spef $out_dir/final.spef

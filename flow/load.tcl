@@ -146,3 +146,37 @@ proc wired_to {inst group} {
   }
   return 0
 }
+
+# The platform's RC script sets the cut layers to a tenth of the kit's via resistance, a
+# figure fitted for estimates before routing. Extraction of a routed layout takes the
+# technology LEF's own values again, as sign-off's extraction does.
+proc use_kit_via_resistance {} {
+  set stream [open $::tech_lef]
+  set text [read $stream]
+  close $stream
+  set tech [ord::get_db_tech]
+  set layer {}
+  set cut 0
+  foreach line [split $text \n] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      LAYER {
+        set layer [lindex $words 1]
+        set cut 0
+      }
+      TYPE {
+        set cut [expr {[lindex $words 1] eq "CUT"}]
+      }
+      RESISTANCE {
+        if {$cut && $layer ne {} && [string is double -strict [lindex $words 1]]} {
+          [$tech findLayer $layer] setResistance [lindex $words 1]
+          puts "extraction: $layer [lindex $words 1] ohm a cut"
+        }
+      }
+      END {
+        set layer {}
+        set cut 0
+      }
+    }
+  }
+}

@@ -40,6 +40,7 @@ set site CoreSite
 set held_cell_pattern {*.u_cell}
 set die_width 3240.0
 set die_height 2160.0
+if {[info exists ::env(FLOW_DIE)]} { lassign $::env(FLOW_DIE) die_width die_height }
 set core_margin 10.0
 set corridor_x0 [expr {$die_width / 3.0}]
 set corridor_x1 [expr {2.0 * $die_width / 3.0}]
@@ -65,6 +66,7 @@ set switch_pattern {u_clocks*}
 set lane_pattern {g_lane\[%d\]*u_seam*}
 set output_strip_width 120.0
 set lane_density 0.60
+if {[info exists ::env(FLOW_LANE_DENSITY)]} { set lane_density $::env(FLOW_LANE_DENSITY) }
 set lane_region_gap 10.0
 
 # pins: N and S use both vertical layers, E and W the horizontal one
@@ -144,12 +146,19 @@ set other_clock_ports {clk_ring scan_clk}
 set forwarded_ports {clk_core_rb clk_core_px}
 set trunk_levels 2
 set bus_pattern {u_bus_pipe*stage[12]_q*}
+set scan_clock_port scan_clk
+set short_tree_muxes {u_vid_mux u_osc_mux u_ring_mux}
 
 # timing after the tree: every mode at the slow and fast corners
 set flow_modes {high_rate low_rate scan_shift}
 set flow_corners {slow fast}
 # sign-off's extraction at the fast corner reads hold about 0.06 ns worse than the flow's
 set hold_margin 0.15
+
+# ECO on the extracted routed layout: the flow still reads setup about 0.04 ns better than
+# sign-off, and hold about 0.05 ns worse
+set eco_setup_margin 0.06
+set eco_hold_margin 0.03
 
 # routing
 set layer_adjustments {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.1}
