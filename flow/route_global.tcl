@@ -34,9 +34,11 @@ file mkdir $reports
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 
 # gcells left over capacity, which the route check counts
+# the router writes later incremental reports over this one, so it is kept aside
 set overflow 0
 if {[file exists $reports/congestion.rpt]} {
-  set stream [open $reports/congestion.rpt]
+  file copy -force $reports/congestion.rpt $reports/congestion_first.rpt
+  set stream [open $reports/congestion_first.rpt]
   while {[gets $stream line] >= 0} {
     if {[string match "violation type:*" [string trim $line]]} {
       incr overflow
