@@ -610,6 +610,39 @@ is 3. At three lanes the block has about 82,000 synthesized cells and
 105,000 cells at four lanes. That leaves the lane regions near 62% in the
 trial outline.
 
+Outline at RTL freeze
+---------------------
+
+The outline proposed for the RTL freeze follows from the synthesized area at
+three lanes. The swapped netlist has 2.352 mm2 of standard cells with scan
+flops. At 62% that needs 3.794 mm2 of core outside the SRAMs, and with the
+1.701 mm2 of SRAM the core is 5.494 mm2. Rows and sites snap the core inwards
+by about 0.01 mm2, so the 3:2 die is rounded up to 2,904 x 1,936 um, which
+keeps the start at or below 62%.
+
+.. list-table:: Proposed outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2,904 x 1,936 um, 5.62 mm2 (cap 7.0 mm2)
+   * - Core
+     - 2,884 x 1,916 um before snapping to rows and sites
+   * - Core less SRAM
+     - 3.815 mm2 after snapping
+   * - Standard cells with scan flops
+     - 2.352 mm2, 61.7% of the core less SRAM
+   * - Middle third (bus pins, corridor)
+     - x 968 to 1,936 um
+
+The stacks keep their size and corners. Between the west and east stacks the
+column is 1,279 um wide, so the corridor stays free of macros, and the floor
+between the stacks of each side shrinks from about 750 um to 528 um of
+height. The three lane regions then need a density of 0.71, where the trial
+outline used 0.60. A trial of the flow in this outline is recorded in the run
+records (outline trial).
+
 Pins
 ----
 

@@ -60,3 +60,23 @@ reaches the stage that has them.
      - 0
      - 3.006 mm2
      - routed-layout, signoff-first
+   * - route-eco
+     - bfeb8e7
+     - GDS, flow's own route check
+     - +0.118
+     - 0.000
+     - +0.030 (fast)
+     - 0
+     - 0
+     - see record
+     - route-eco
+   * - outline-trial
+     - aa23434
+     - global route, 2,904 x 1,936 um
+     - +0.172
+     - 0.000
+     - +0.149 (fast)
+     - 10 gcells at first route, 0 after
+     - n/a
+     - 61.7% at start
+     - outline-trial
