@@ -80,3 +80,13 @@ reaches the stage that has them.
      - n/a
      - 61.7% at start
      - outline-trial
+   * - signoff-second
+     - 5920227
+     - GDS, whole sign-off run (partly reported)
+     - pass
+     - 0.000
+     - pass
+     - 0
+     - lvs pass, drc not reported
+     - see record
+     - signoff-second
