@@ -5,7 +5,7 @@ Second whole sign-off run
 with the ECO stage (runs/route-eco.rst) and ran ``signoff run
 signoff/kilrush_prc.toml`` whole on it, with 8 threads, against the pending
 list of the first run. The checks below had reported when this record was
-written (34 minutes into the run); the others were still running, and their
+written (35 minutes into the run); the others were still running, and their
 outcome is not known here.
 
 ::
@@ -36,6 +36,7 @@ outcome is not known here.
    PASS  sdc          35 of 35 items passed, 1150 s
    PASS  ir           2 of 2 items passed, 1412 s
    PASS  lvs          11 of 11 items passed, 1576 s
+   PASS  routing      6 of 6 items passed, 1802 s
 
 Every item of the first run's pending list now passes: setup at the SRAM
 read, hold at the fast corner, the SRAM pin's slew and port skew in shift.
@@ -43,5 +44,4 @@ The checks fail only because each pending row no longer covers a miss
 ("nothing fails under the pending row ... remove the row"), so the rows are
 removed and signoff/pending is empty after this run.
 
-Not yet reported when written: drc, rtl, mutants, routing, goals, faults and
-record. The run is not a sign-off until a whole run reports SIGNOFF PASS.
+Not yet reported when written: drc, rtl, mutants, goals, faults and record. The run is not a sign-off until a whole run reports SIGNOFF PASS.
