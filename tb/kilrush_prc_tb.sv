@@ -1011,6 +1011,38 @@ module kilrush_prc_tb;
     end
   endtask
 
+  // TRK_RDATA holds the entry of the last TRK_RREQ until the next one; the second tile is
+  // picked with an entry that differs from the first, or a stale read would go unseen
+  task automatic check_tracker_hold();
+    logic [31:0] value;
+    int first;
+    int second;
+    first = 0;
+    second = -1;
+    for (int t = 1; t < TILE_COLS * frame_rows && second < 0; t++)
+      if (model.entry[t] != model.entry[first])
+        second = t;
+    if (second < 0)
+      fail("bench: every tile of the frame has the same region entry");
+
+    ring_write(ADDR_TRK_ADDR, first);
+    ring_write(ADDR_TRK_RREQ, 32'h0);
+    #1000.0;
+    ring_read(ADDR_TRK_RDATA, value);
+    ring_write(ADDR_TRK_ADDR, second);
+    #1000.0;
+    ring_read(ADDR_TRK_RDATA, value);
+    ring_read(ADDR_TRK_ADDR, value);
+    ring_write(ADDR_TRK_RREQ, 32'h0);
+    #1000.0;
+    ring_read(ADDR_TRK_RDATA, value);
+
+    // a core reset clears the region map, not the ring's copy of the last entry read
+    core_reset(random_ns(800.0, 1200.0));
+    wait_core_ready();
+    ring_read(ADDR_TRK_RDATA, value);
+  endtask
+
   task automatic check_frames_register();
     logic [31:0] value;
     ring_read(ADDR_FRAMES, value);
@@ -1595,6 +1627,22 @@ module kilrush_prc_tb;
     check_status(4'b0010, 4'b1111);
     check_frames_register();
     check_tiles(2);
+    check_tracker_hold();
+  endtask
+
+  // clk_core rising edges from a core reset release to the one that raises rb_ready
+  int functional_edges = 0;
+  int test_edges = 0;
+
+  task automatic count_start_edges(output int edges);
+    longint first;
+    first = sink_cycles;
+    while (rb_ready !== 1'b1) begin
+      @(negedge clk_core_px);
+      if (sink_cycles - first > 2000)
+        fail("rb_ready stays low after the core reset");
+    end
+    edges = int'(sink_cycles - first);
   endtask
 
   task automatic run_bus();
@@ -1613,6 +1661,9 @@ module kilrush_prc_tb;
     rst_vid_n = 1'b0;
     #(random_ns(10.0, 100.0));
     rst_vid_n = 1'b1;
+    #1000.0;
+    core_reset(random_ns(200.0, 400.0));
+    count_start_edges(functional_edges);
     #1000.0;
     check_status(4'b0000, 4'b1111);
     if (bus_words < 500)
@@ -1635,8 +1686,21 @@ module kilrush_prc_tb;
         fail("in test mode clk_core_px or clk_core_rb does not follow scan_clk in its low phase");
       @(posedge scan_clk);
     end
-    test_mode = 1'b0;
     $display("test mode: clk_core_px and clk_core_rb follow scan_clk");
+
+    // the same core reset in test mode skips the two synchronizer cycles
+    rst_core_n = 1'b0;
+    repeat (3) @(posedge scan_clk);
+    @(negedge scan_clk);
+    #(random_ns(2.0, 15.0));
+    rst_core_n = 1'b1;
+    count_start_edges(test_edges);
+    test_mode = 1'b0;
+    if (test_edges != functional_edges - 2)
+      fail($sformatf("rb_ready rose %0d clk_core edges after a core reset in test mode and %0d in functional mode, expected two fewer in test mode",
+                     test_edges, functional_edges));
+    $display("core reset: rb_ready after %0d clk_core edges in functional mode and %0d in test mode",
+             functional_edges, test_edges);
   endtask
 
   task automatic run_low_rate();
