@@ -9,3 +9,6 @@ PNR = taskset -c $(PNR_CPUS) laypnr -threads $(PNR_THREADS) -no_splash -exit
 OPENROAD = taskset -c $(PNR_CPUS) openroad -threads $(PNR_THREADS) -no_splash -exit
 VIEWER = QT_QPA_PLATFORM=offscreen $(OPENROAD)
 CLOCK_REPORT = taskset -c $(PNR_CPUS) openroad -threads 1 -no_splash -exit flow/clock_report.tcl
+
+# hand-off views, one session a mode and corner, several side by side
+VIEWS_PNR = laypnr -threads 1 -no_splash -exit
