@@ -23,7 +23,7 @@ include tools/equivalence.mk
 include tools/checks.mk
 
 .PHONY: all floorplan place timing power-sources picture doc-picture check-floorplan \
-  check-floorplan-fails early cts route route-check gds clock-report clock-judge clock-report-fails signoff ci \
+  check-floorplan-fails early cts route route-check gds views handoff clock-report clock-judge clock-report-fails signoff ci \
   clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -96,6 +96,37 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/gds.py
 	@cat $(FLOW_OUT)/gds.log
 
 gds: $(FLOW_OUT)/final.gds
+
+# hand-off views beside the GDS, netlist, SPEF and mode SDCs of the final stage: the
+# abstract and a timing model for each mode and corner, each in a session of its own
+VIEW_CORNERS := slow fast
+VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/views/$(DESIGN)_$(mode)_$(corner).lib))
+
+$(FLOW_OUT)/views.sum: $(FLOW_OUT)/final.def $(CONSTRAINTS) flow/settings.tcl flow/views.tcl FORCE
+	$(call stamp,$(PNR_VERSION),$(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef $(CONSTRAINTS) flow/settings.tcl flow/views.tcl)
+
+$(FLOW_OUT)/views/$(DESIGN).lef: $(FLOW_OUT)/views.sum
+	@rm -rf $(FLOW_OUT)/views; mkdir -p $(FLOW_OUT)/views
+	@for mode in $(MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    FLOW_MODE=$$mode FLOW_CORNER=$$corner taskset -c $(PNR_CPUS) $(VIEWS_PNR) flow/views.tcl \
+	      > $(FLOW_OUT)/views/$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	wait; status=0; \
+	for mode in $(MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    grep -q "^views: $$mode at the $$corner corner written" $(FLOW_OUT)/views/$${mode}_$$corner.log \
+	      || { echo "views: $$mode at the $$corner corner not written"; status=1; }; \
+	  done; \
+	done; \
+	[ $$status -eq 0 ] || { tail -5 $(FLOW_OUT)/views/*.log; rm -f $@; exit 1; }
+	@ls $(FLOW_OUT)/views/*.lef $(FLOW_OUT)/views/*.lib
+
+views: $(FLOW_OUT)/views/$(DESIGN).lef
+
+handoff: gds views
+	@ls $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef $(FLOW_OUT)/final_*.sdc
 
 # clock insertion and skew by mode and corner, one session each with the three corners
 # side by side, then the judgement. clock-judge measures the layout that FLOW_OUT holds.
