@@ -37,11 +37,65 @@ simulators. The writes now use constant indices.
    * - one data bit of the CRC step inverted
      - a consistently changed CRC still detects every change of a tile, and
        signatures are not readable at the ports
-   * - the ring's tracker read condition inverted (control)
-     - not analysed yet
-   * - the core reset synchronizer's test-mode bypass inverted (control)
-     - no run applies a core reset in test mode
-   * - the gain table's pending write flag stuck at 0 (control)
-     - not analysed yet
-   * - one output buffer entry's part write stuck at 0 (control)
-     - not analysed yet
+   * - the tracker's ring read condition inverted in ``prc_region_tracker``
+       (control)
+     - the tracker then reads the entry at the ring's address in every idle
+       cycle and answers the next request with the first result. The request
+       reaches clk_core a clk_ring cycle and two synchronizer stages after
+       the address changes, which is longer than the four-cycle read, so the
+       entry is only sampled a few cycles earlier. The specification does not
+       fix that instant, so no check at the ports can see it
+   * - the test-mode bypass of the clk_vid loss detector's reset
+       synchronizer inverted (control)
+     - in test mode the detector's clk_vid side is then held in reset while
+       ``rst_core_n`` is high, so ``vid_lost`` stays set. The specification
+       defines no function in test mode beyond the clock and reset
+       bypasses, so no bench check follows from it; the scan shift
+       simulation runs only on the real netlist
+   * - the gain table's pending write term stuck at 0 (control)
+     - equivalent: the pending write is issued only in the cycle in which
+       the registered ring write is also done, so the term is never 1. An
+       assertion of that held in all twelve runs
+   * - one output buffer entry's start flags stuck at 0 (control)
+     - equivalent: a line is 270 beats, 6 modulo the 8 entries, and the write
+       pointer restarts only with the core, so line starts fall in even
+       entries and frame starts in entry 0, and entry 1 never holds a start
+       flag. An assertion of that held in all twelve runs, and fired at once
+       when aimed at entry 2
+
+The same draw, run again with ``--only mutants`` after two checks were added
+to the bench (commit 2309dc9), left the same eight survivors, as did the
+whole run in the third sign-off record::
+
+   all:     86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+   control: 80 % (at least 70), 16 of 20 caught (2 others proved equivalent)
+
+The added checks follow from the specification and were each seen to fail on
+a copy of the RTL changed by hand. The ring run now reads one tile's entry,
+moves ``TRK_ADDR`` to a tile with another entry and expects ``TRK_RDATA`` to
+keep the first entry until the next ``TRK_RREQ``, and to keep the last one
+over a core reset (kilrush-prc interface, Registers). The bus run counts
+clk_core edges from a core reset release to ``rb_ready`` in functional mode
+and in test mode, where the synchronizer's two cycles are bypassed (kilrush-prc
+specification, Core reset and Test mode): 515 and 513 on the RTL.
+
+.. list-table:: Added checks against hand-made faults
+   :header-rows: 1
+
+   * - Fault in a copy of the RTL
+     - Run
+     - Message
+   * - ring's tracker request condition inverted
+     - ring
+     - ``byte 6 of read 00a: valid 1 sop 0 data 05, expected 1 0 0a``
+   * - ring's ``TRK_RDATA`` load condition inverted
+     - ring
+     - ``byte 5 of read 00a: ... data 00, expected 1 0 04``
+   * - core reset synchronizer's test-mode select inverted
+     - bus
+     - ``rb_ready rose 515 clk_core edges after a core reset in test mode
+       and 513 in functional mode, expected two fewer in test mode``
+
+The third signature SRAM's survivor can be caught by two frames of at least
+228 tile rows, about 5.3 ms of simulated time each, which would add 80 to
+100 s to every bench run and to every mutant; it is left as a listed weakness.
