@@ -90,3 +90,13 @@ reaches the stage that has them.
      - lvs pass, drc not reported
      - see record
      - signoff-second
+   * - signoff-third
+     - 0ac07e1
+     - GDS, whole sign-off run
+     - +0.107
+     - 0.000
+     - +0.068
+     - 0
+     - 0 of 862 rules, lvs pass
+     - 3.034 mm2
+     - signoff-third
