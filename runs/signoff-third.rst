@@ -106,7 +106,11 @@ the tree was built and repaired against). Of the 28,144 clk_core clock pins,
 gates. The latest are seam-lane gain registers (lane 2, row 73): the gate
 stands 470 um from the trunk buffer that drives it, and its branch buffer
 drives a 440 um wire to the registers, so these registers are clocked
-0.65 ns after the earliest gated branch. At the tree stage the gated subtrees
+0.65 ns after the earliest gated branch. Of that, 0.41 ns is already there at
+the two gates' clock pins (2.40 ns against 1.98 ns): the late gate hangs on
+the south-east trunk quarter, whose buffer sees a 0.47 ns slew at its input
+at the end of the trunk wire, the early one on the north-west quarter. The
+other 0.24 ns is below the gates. At the tree stage the gated subtrees
 below the trunk already ranged from 0.18 to 0.81 ns of latency with under
 30 ps of skew each, and nothing above the gates evens them out. These misses
 stand in signoff/pending. The fix is to balance the gated subtrees at the
