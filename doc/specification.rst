@@ -531,10 +531,10 @@ tracker sweep after it, and the ring takes no byte during a ring reset.
 Floorplan
 =========
 
-The die is a 3:2 rectangle. The trial outline is 3,240 x 2,160 um (7.0 mm2,
-the cap) with a 10 um core margin. At RTL freeze the outline is set from the
+The die is a 3:2 rectangle of 2,904 x 1,936 um (5.62 mm2, against a cap of
+7.0 mm2) with a 10 um core margin. It was set at RTL freeze from the
 synthesized standard-cell area at 62% utilization, defined as standard-cell
-area over core area less SRAM area, and never above 7.0 mm2.
+area over core area less SRAM area.
 
 ::
 
@@ -553,15 +553,15 @@ area over core area less SRAM area, and never above 7.0 mm2.
       +-----------+-----------------------------+-----------+
     S:      rb, clk_core_rb | bus_out[151:0] (middle third)
 
-.. list-table:: Floorplan figures (trial outline)
+.. list-table:: Floorplan figures
    :header-rows: 1
 
    * - Item
      - Value
    * - Die
-     - 3,240 x 2,160 um
-   * - Core
-     - 3,220 x 2,140 um, 6.89 mm2
+     - 2,904 x 1,936 um
+   * - Core, snapped to rows and sites
+     - x 10.08 to 2,893.92 um, y 11.34 to 1,924.02 um, 5.516 mm2
    * - 512x64 macro
      - 784.48 x 191.34 um
    * - 256x32 macro
@@ -572,76 +572,64 @@ area over core area less SRAM area, and never above 7.0 mm2.
      - 251.34 um, 60 um
    * - Stack footprint
      - 784.48 x 694.0 um, four of them 2.18 mm2
+   * - Middle third (bus pins, corridor)
+     - x 968 to 1,936 um
    * - Bus bands
-     - two, 1,080 x 40 um
+     - two, 968 x 40 um
    * - Clock switch site
      - 100 x 100 um at the die centre
+   * - Lane regions
+     - three, in the column x 818 to 2,086 um, 2.674 mm2 in all, density 0.71
    * - Core less SRAM
-     - 5.19 mm2
-   * - Floor left for cells
-     - 4.62 mm2
+     - 3.815 mm2
+   * - Standard cells with scan flops
+     - 2.352 mm2, 61.7% of the core less SRAM
 
 The twelve macros stand in four corner stacks of three, flush with the core's
 corners. All macro pins are on the bottom edge in Metal2, so north stacks are
 R0 and south stacks MX, and every pin faces the die's horizontal centre line.
 The stack channels carry only the macros' own wiring, interface registers and
 hold buffers, under soft blockages. The middle third of the north and south
-edges (x 1,080 to 2,160 um) is free of macros over the full height, and the
-bus crosses it in Metal2 and Metal4.
+edges is free of macros over the full height, and the bus crosses it in
+Metal2 and Metal4. Between the west and east stacks the column is 1,315 um
+wide, and the floor between the two west stacks is 525 um high.
 
 Bus stage 1 sits in a band along the north edge and stage 2 in one along the
 south edge, under placement regions that hold nothing else. Each stage is 152
-scan flops, about 0.01 mm2, so a 40 um band (0.043 mm2) holds it with its
-buffers. The plan's 200 um bands would have taken 0.43 mm2 from the lanes.
+scan flops, about 0.01 mm2, so a 40 um band (0.039 mm2) holds it with its
+buffers. The plan's 200 um bands would have taken 0.39 mm2 from the lanes.
 
 Sizing rule
 -----------
 
-``LANES`` is set at the first synthesis from the floor that is left for
-standard cells after the stacks with their channels, the bus bands and the
-switch site, 4.62 mm2 in the trial outline. At 62% that holds 2.86 mm2 of
-cells. ``LANES`` is 4 if the synthesized area with scan flops fits 2.86 mm2,
-and 3 otherwise. The decision and the figures it rests on are in the run
-records.
-
-The first synthesis gave 2.94 mm2 with scan flops at four lanes, so ``LANES``
-is 3. At three lanes the block has about 82,000 synthesized cells and
-2.35 mm2 of standard cells with scan flops, against the plan's estimate of
-105,000 cells at four lanes. That leaves the lane regions near 62% in the
-trial outline.
+``LANES`` was set at the first synthesis, in a trial outline of 3,240 x
+2,160 um (7.0 mm2), from the floor left for standard cells after the stacks
+with their channels, the bus bands and the switch site, 4.62 mm2 there. At
+62% that holds 2.86 mm2 of cells. ``LANES`` is 4 if the synthesized area with
+scan flops fits 2.86 mm2, and 3 otherwise. The first synthesis gave 2.94 mm2
+with scan flops at four lanes, so ``LANES`` is 3. At three lanes the block has
+about 82,000 synthesized cells and 2.35 mm2 of standard cells with scan
+flops, against the plan's estimate of 105,000 cells at four lanes. The
+decision and the figures it rests on are in the run records.
 
 Outline at RTL freeze
 ---------------------
 
-The outline proposed for the RTL freeze follows from the synthesized area at
-three lanes. The swapped netlist has 2.352 mm2 of standard cells with scan
-flops. At 62% that needs 3.794 mm2 of core outside the SRAMs, and with the
-1.701 mm2 of SRAM the core is 5.494 mm2. Rows and sites snap the core inwards
-by about 0.01 mm2, so the 3:2 die is rounded up to 2,904 x 1,936 um, which
-keeps the start at or below 62%.
+The outline follows from the synthesized area at three lanes. The swapped
+netlist has 2.352 mm2 of standard cells with scan flops. At 62% that needs
+3.794 mm2 of core outside the SRAMs, and with the 1.701 mm2 of SRAM the core
+is 5.494 mm2. Rows and sites snap the core inwards by about 0.01 mm2, so the
+3:2 die is rounded up to 2,904 x 1,936 um, which keeps the start at 61.7%.
+The stacks keep their size and corners, and the three lane regions need a
+density of 0.71 to hold the lanes (0.60 in the trial outline). The trial
+outline's layouts stay in the run records as history.
 
-.. list-table:: Proposed outline
-   :header-rows: 1
+RTL freeze
+----------
 
-   * - Item
-     - Value
-   * - Die
-     - 2,904 x 1,936 um, 5.62 mm2 (cap 7.0 mm2)
-   * - Core
-     - 2,884 x 1,916 um before snapping to rows and sites
-   * - Core less SRAM
-     - 3.815 mm2 after snapping
-   * - Standard cells with scan flops
-     - 2.352 mm2, 61.7% of the core less SRAM
-   * - Middle third (bus pins, corridor)
-     - x 968 to 1,936 um
-
-The stacks keep their size and corners. Between the west and east stacks the
-column is 1,279 um wide, so the corridor stays free of macros, and the floor
-between the stacks of each side shrinks from about 750 um to 528 um of
-height. The three lane regions then need a density of 0.71, where the trial
-outline used 0.60. A trial of the flow in this outline is recorded in the run
-records (outline trial).
+The RTL is frozen at commit bc24678, the last change to the RTL sources. A
+later RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit message and in the run records.
 
 Pins
 ----
@@ -649,9 +637,11 @@ Pins
 Pins use Metal2 and Metal4 on the north and south edges and Metal3 on the east
 and west. The bus takes the middle third of both edges in one bit order. Host
 pins and ``clk_vid`` go just west of the north third, readback pins and
-``clk_core_rb`` just west of the south third. The east and west pins sit in
-the 770 um between their two stacks. The clock switch is placed near the die
-centre, where the wire from the ``clk_vid`` pin and the wire from the
+``clk_core_rb`` just west of the south third. The east and west pins sit
+between the two stacks of their side. The pin order table, which goes to the
+chip with the hand-off views, gives every port's edge, layer, order and
+offset, and the pins are placed from it. The clock switch is placed near the
+die centre, where the wire from the ``clk_vid`` pin and the wire from the
 ``clk_osc`` pin are of equal length.
 
 Power
@@ -665,7 +655,7 @@ straps. TopMetal2 belongs to the chip and is never used.
 The static drop limit is 3% per rail at the workload's power. The chip is
 assumed to run TopMetal2 straps east to west, one VDD and one VSS strap in
 every 400 um of height, the first pair centred 200 um from the south core
-edge. The feed points are the crossings of each such strap with the block's
+edge, five pairs over this core. The feed points are the crossings of each such strap with the block's
 TopMetal1 straps of the same net.
 
 Test

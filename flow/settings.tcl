@@ -38,8 +38,8 @@ set site CoreSite
 
 # floorplan
 set held_cell_pattern {*.u_cell}
-set die_width 3240.0
-set die_height 2160.0
+set die_width 2904.0
+set die_height 1936.0
 if {[info exists ::env(FLOW_DIE)]} { lassign $::env(FLOW_DIE) die_width die_height }
 set core_margin 10.0
 set corridor_x0 [expr {$die_width / 3.0}]
@@ -65,7 +65,7 @@ set switch_site_size 100.0
 set switch_pattern {u_clocks*}
 set lane_pattern {g_lane\[%d\]*u_seam*}
 set output_strip_width 120.0
-set lane_density 0.60
+set lane_density 0.71
 if {[info exists ::env(FLOW_LANE_DENSITY)]} { set lane_density $::env(FLOW_LANE_DENSITY) }
 set lane_region_gap 10.0
 

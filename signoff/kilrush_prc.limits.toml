@@ -113,3 +113,9 @@ max = 4.0
 [[goal]]
 figure = "bench_core_min_phase_ns"
 min = 4.0
+
+# outline at RTL freeze: 2,904 x 1,936 um, the 3:2 die that starts the synthesized
+# cells with scan flops at 62% of the core outside the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 5622144
