@@ -57,7 +57,7 @@ $(FLOW_OUT)/$(1).def: $(FLOW_OUT)/$(1).sum
 endef
 
 $(eval $(call stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_SDC)))
-$(eval $(call stage,2_pins,pins,$(FLOW_OUT)/1_floorplan.def))
+$(eval $(call stage,2_pins,pins,$(FLOW_OUT)/1_floorplan.def flow/pin_order.csv))
 $(eval $(call stage,3_scan_swap,scan_swap,$(FLOW_OUT)/2_pins.def))
 $(eval $(call stage,4_pdn,pdn,$(FLOW_OUT)/3_scan_swap.def))
 $(eval $(call stage,5_place_global,place_global,$(FLOW_OUT)/4_pdn.def $(FLOW_SDC)))
@@ -125,8 +125,48 @@ $(FLOW_OUT)/views/$(DESIGN).lef: $(FLOW_OUT)/views.sum
 
 views: $(FLOW_OUT)/views/$(DESIGN).lef
 
+# hand-off folder: each entry is the make target that writes the file, the file and its
+# name in the folder. The flow extracts the nominal RC corner only.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_FILES := \
+  gds:$(FLOW_OUT)/final.gds:$(DESIGN).gds \
+  route:$(FLOW_OUT)/final.v:$(DESIGN).v \
+  views:$(FLOW_OUT)/views/$(DESIGN).lef:$(DESIGN).lef \
+  $(foreach lib,$(VIEW_LIBS),views:$(lib):$(notdir $(lib))) \
+  route:$(FLOW_OUT)/final.spef:$(DESIGN)_nominal.spef \
+  $(foreach mode,$(MODES),route:$(FLOW_OUT)/final_$(mode).sdc:$(DESIGN)_$(mode).sdc) \
+  checkout:flow/pin_order.csv:$(DESIGN)_pin_order.csv
+
 handoff: gds views
-	@ls $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef $(FLOW_OUT)/final_*.sdc
+	@missing=0; \
+	for entry in $(HANDOFF_FILES); do \
+	  file=$${entry#*:}; file=$${file%:*}; \
+	  [ -s "$$file" ] || { echo "handoff: $$file is missing"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] || exit 1
+	@commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) || exit 1; \
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR) || exit 1; \
+	manifest=$(HANDOFF_DIR)/manifest.csv; \
+	{ echo "# $(DESIGN) hand-off from the flow folder $(FLOW_OUT)"; \
+	  echo "# commit $$commit"; \
+	  if [ -n "$$changes" ]; then \
+	    echo "# uncommitted changes in the work tree: yes"; \
+	    echo "$$changes" | sed 's/^/#   /'; \
+	  else echo "# uncommitted changes in the work tree: no"; fi; \
+	  echo "# parasitics: the flow extracts the nominal RC corner only, with the kit's rules and via resistance"; \
+	  echo "file,source,sha256"; } > $$manifest.new || exit 1; \
+	for entry in $(HANDOFF_FILES); do \
+	  target=$${entry%%:*}; file=$${entry#*:}; file=$${file%:*}; name=$${entry##*:}; \
+	  case $$target in \
+	    checkout) source="$$file in the checkout" ;; \
+	    route) source="final stage of make route (flow/final.tcl)" ;; \
+	    *) source="make $$target" ;; \
+	  esac; \
+	  cp "$$file" $(HANDOFF_DIR)/$$name || exit 1; \
+	  echo "$$name,$$source,$$(sha256sum < $(HANDOFF_DIR)/$$name | cut -d' ' -f1)" >> $$manifest.new || exit 1; \
+	done; \
+	mv $$manifest.new $$manifest
+	@cat $(HANDOFF_DIR)/manifest.csv
 
 # clock insertion and skew by mode and corner, one session each with the three corners
 # side by side, then the judgement. clock-judge measures the layout that FLOW_OUT holds.
@@ -201,7 +241,8 @@ check-floorplan: $(FLOW_OUT)/7_place_detail.def $(FLOW_OUT)/3_scan_swap.def
 	FLOW_DEF=$(FLOW_OUT)/7_place_detail.def FLOW_START_DEF=$(FLOW_OUT)/3_scan_swap.def \
 	  $(OPENROAD) flow/check_floorplan.tcl
 
-# the check must fail on a south stack turned to face away from the centre line
+# the check must fail on a south stack turned to face away from the centre line, and on
+# one pin moved 2 um along its edge
 check-floorplan-fails: $(FLOW_OUT)/7_place_detail.def $(FLOW_OUT)/3_scan_swap.def
 	@mkdir -p $(FLOW_OUT)/broken
 	sed -E '0,/(u_set1_ram[^ ]* RM_IHPSG13_1P_512x64_c2_bm_bist \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) FS /s//\1 N /' \
@@ -212,6 +253,16 @@ check-floorplan-fails: $(FLOW_OUT)/7_place_detail.def $(FLOW_OUT)/3_scan_swap.de
 	  $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_OUT)/broken/check.log 2>&1; then \
 	  echo "check-floorplan passed a broken floorplan"; exit 1; \
 	else grep "FAIL" $(FLOW_OUT)/broken/check.log; echo "check-floorplan failed on the broken floorplan, as it must"; fi
+	awk '/^PINS /{pins=1} /^END PINS/{pins=0} pins && /^ *- px_valid /{pin=1} pin && /FIXED \(/{$$5 += 2000; pin=0} {print}' \
+	  $(FLOW_OUT)/7_place_detail.def > $(FLOW_OUT)/broken/7_place_detail_pin.def
+	@cmp -s $(FLOW_OUT)/7_place_detail.def $(FLOW_OUT)/broken/7_place_detail_pin.def \
+	  && { echo "check-floorplan-fails: no px_valid pin found to move"; exit 1; } || true
+	@if FLOW_DEF=$(FLOW_OUT)/broken/7_place_detail_pin.def FLOW_START_DEF=$(FLOW_OUT)/3_scan_swap.def \
+	  $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_OUT)/broken/check_pin.log 2>&1; then \
+	  echo "check-floorplan passed a moved pin"; exit 1; \
+	elif grep "FAIL pin_order" $(FLOW_OUT)/broken/check_pin.log; then \
+	  echo "check-floorplan failed on the moved pin, as it must"; \
+	else tail -5 $(FLOW_OUT)/broken/check_pin.log; echo "check-floorplan failed on the moved pin, but not in pin_order"; exit 1; fi
 
 early: $(FLOW_OUT)/7_place_detail.def
 	taskset -c $(PNR_CPUS) signoff run -j $(PNR_THREADS) $(SIGNOFF_CONFIG) --early $< --out build/signoff_early

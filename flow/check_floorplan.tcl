@@ -345,6 +345,93 @@ for {set bit 0} {$bit < $bus_width} {incr bit} {
 }
 judge bus_bit_order $order_ok "bus_in and bus_out bits at the same x, in rising order"
 
+# pins held to the pin order table
+set pin_order_file flow/pin_order.csv
+set pin_tolerance 0.1
+set table [dict create]
+set unread {}
+if {[catch {open $pin_order_file} stream]} {
+  lappend unread "cannot open $pin_order_file"
+} else {
+  set header {}
+  set line_number 0
+  while {[gets $stream line] >= 0} {
+    incr line_number
+    if {[string trim $line] eq {} || [string match #* $line]} {
+      continue
+    }
+    if {$header eq {}} {
+      set header $line
+      if {$header ne "port,edge,layer,order,offset_um"} {
+        lappend unread "line $line_number is no header"
+      }
+      continue
+    }
+    set fields [split $line ,]
+    lassign $fields port edge layer order offset
+    if {[llength $fields] != 5 || $edge ni {north south east west} || ![string is integer -strict $order]
+        || ![string is double -strict $offset] || [dict exists $table $port]} {
+      lappend unread "line $line_number"
+      continue
+    }
+    dict set table $port [list $edge $layer $order $offset]
+  }
+  close $stream
+}
+
+set misplaced {}
+set along_edge [dict create north {} south {} east {} west {}]
+dict for {port entry} $table {
+  lassign $entry edge layer order offset
+  set pin [pin_of $port]
+  if {$pin eq {}} {
+    lappend misplaced "$port without a pin"
+    continue
+  }
+  lassign $pin x y placed_layer
+  set placed_edge [edge_of $x $y]
+  set along [microns [expr {$placed_edge in {north south} ? $x : $y}]]
+  set moved [expr {$placed_edge ne $edge || $placed_layer ne $layer || abs($along - $offset) > $pin_tolerance}]
+  if {$moved} {
+    lappend misplaced [format "%s at %.2f um on the %s edge in %s" $port $along $placed_edge $placed_layer]
+  }
+  if {$placed_edge ne "inside"} {
+    dict lappend along_edge $placed_edge [list $port $along $order $moved]
+  }
+}
+set unlisted {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || [dict exists $table $port]} {
+    continue
+  }
+  lappend unlisted $port
+  set pin [pin_of $port]
+  if {$pin ne {}} {
+    lassign $pin x y
+    set placed_edge [edge_of $x $y]
+    if {$placed_edge ne "inside"} {
+      dict lappend along_edge $placed_edge [list $port [microns [expr {$placed_edge in {north south} ? $x : $y}]] 0 1]
+    }
+  }
+}
+
+# an unlisted or moved pin still counts in the order of the pins beside it
+dict for {edge pins} $along_edge {
+  set rank 0
+  foreach entry [lsort -real -index 1 $pins] {
+    incr rank
+    lassign $entry port along order moved
+    if {$order != $rank && !$moved} {
+      lappend misplaced "$port number $rank on the $edge edge, listed as $order"
+    }
+  }
+}
+judge pin_order [expr {[dict size $table] > 0 && [llength $unread] == 0 && [llength $misplaced] == 0 && [llength $unlisted] == 0}] \
+  [format "%d ports listed, %d off their edge, layer, order or offset (%.1f um), %d not listed, %d lines unread %s" \
+    [dict size $table] [llength $misplaced] $pin_tolerance [llength $unlisted] [llength $unread] \
+    [join [lrange [concat $unread $misplaced $unlisted] 0 2] ", "]]
+
 # layers: signals within Metal1 to Metal5, the grid on its own layers, nothing on TopMetal2
 set tech_layers [lmap layer [[ord::get_db_tech] getLayers] {$layer getName}]
 set signal_top [lsearch $tech_layers [lindex $signal_layers end]]

@@ -3,96 +3,91 @@ load_stage 1_floorplan
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set core [$block getCoreArea]
+set tech [ord::get_db_tech]
 
-# ports of each pattern in bit order
-proc ports_of {patterns} {
-  set ports {}
-  foreach pattern $patterns {
-    set found {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      set name [$bterm getName]
-      if {[string match $pattern $name]} {
-        set bit 0
-        regexp {\[(\d+)\]$} $name -> bit
-        lappend found [list $name $bit]
-      }
-    }
-    if {$found eq {}} {
-      error "pins: no port matches $pattern"
-    }
-    foreach entry [lsort -integer -index 1 $found] {
-      lappend ports [lindex $entry 0]
-    }
+# pin order table
+set pin_order_file flow/pin_order.csv
+set stream [open $pin_order_file]
+set rows {}
+set header {}
+set line_number 0
+while {[gets $stream line] >= 0} {
+  incr line_number
+  if {[string trim $line] eq {} || [string match #* $line]} {
+    continue
   }
-  return $ports
-}
-
-# ports in a row along an edge, layers taken in turn
-proc place_row {ports layers edge start step} {
-  set die [[ord::get_db_block] getDieArea]
-  set index 0
-  foreach port $ports {
-    set position [expr {$start + $index * $step}]
-    set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    switch $edge {
-      north { set location [list $position [microns [$die yMax]]] }
-      south { set location [list $position [microns [$die yMin]]] }
-      east { set location [list [microns [$die xMax]] $position] }
-      west { set location [list [microns [$die xMin]] $position] }
+  if {$header eq {}} {
+    set header $line
+    if {$header ne "port,edge,layer,order,offset_um"} {
+      error "pins: $pin_order_file:$line_number is not the header port,edge,layer,order,offset_um"
     }
-    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
-    incr index
+    continue
+  }
+  set fields [split $line ,]
+  lassign $fields port edge layer order offset
+  if {[llength $fields] != 5 || $edge ni {north south east west} || [$tech findLayer $layer] eq "NULL"
+      || ![string is integer -strict $order] || ![string is double -strict $offset]} {
+    error "pins: $pin_order_file:$line_number cannot be read: $line"
+  }
+  lappend rows [list $port $edge $layer $order $offset]
+}
+close $stream
+
+# each edge numbered from 1 in the order of its offsets, inside the die
+foreach edge {north south east west} {
+  set length [microns [expr {$edge in {north south} ? [$die dx] : [$die dy]}]]
+  set expected 1
+  foreach row [lsort -real -index 4 [lsearch -all -inline -index 1 $rows $edge]] {
+    lassign $row port edge layer order offset
+    if {$order != $expected || $offset <= 0 || $offset >= $length} {
+      error "pins: $port is number $order at $offset um on the $edge edge of $length um, expected number $expected inside it"
+    }
+    incr expected
   }
 }
 
-# bus: one bit order at both edges, so each bit runs straight down the corridor
-set bus_step [expr {($corridor_x1 - $corridor_x0) / $bus_width}]
-set bus_start [expr {$corridor_x0 + $bus_step / 2.0}]
-place_row [ports_of bus_in*] $pin_layers_ns north $bus_start $bus_step
-place_row [ports_of bus_out*] $pin_layers_ns south $bus_start $bus_step
-
-# host and readback just west of the corridor, clocks nearest to it
-set host [ports_of $pins_north_host]
-place_row $host $pin_layers_ns north [expr {$corridor_x0 - [llength $host] * $pin_pitch_side}] $pin_pitch_side
-set readback [ports_of $pins_south_readback]
-place_row $readback $pin_layers_ns south [expr {$corridor_x0 - [llength $readback] * $pin_pitch_side}] $pin_pitch_side
-
-# east and west pins share the height between the stacks of their side
-proc stack_gap {west} {
-  set block [ord::get_db_block]
-  set centre [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
-  set low [[$block getCoreArea] yMin]
-  set high [[$block getCoreArea] yMax]
-  set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {($west && [$box xMax] > $middle) || (!$west && [$box xMin] < $middle)} {
-      continue
-    }
-    if {[$box yMin] > $centre} {
-      set high [expr {min($high, [$box yMin])}]
-    } else {
-      set low [expr {max($low, [$box yMax])}]
-    }
+# every port once in the table, no other name
+set listed [dict create]
+foreach row $rows {
+  set port [lindex $row 0]
+  if {[dict exists $listed $port]} {
+    error "pins: $port is listed twice in $pin_order_file"
   }
-  return [list [microns $low] [microns $high]]
+  if {[$block findBTerm $port] eq "NULL"} {
+    error "pins: $pin_order_file lists $port, which is not a port"
+  }
+  dict set listed $port 1
 }
-
-foreach {edge patterns west} [list east $pins_east 0 west $pins_west 1] {
-  set ports [ports_of $patterns]
-  lassign [stack_gap $west] low high
-  set step [expr {($high - $low) / ([llength $ports] + 1)}]
-  place_row $ports [list $pin_layer_ew] $edge [expr {$low + $step}] $step
-}
-
-# every port has its pin
 foreach bterm [$block getBTerms] {
-  if {[llength [$bterm getBPins]] == 0} {
-    error "pins: [$bterm getName] has no pin"
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+    error "pins: [$bterm getName] is not in $pin_order_file"
+  }
+}
+
+# pins at their table offsets
+foreach row $rows {
+  lassign $row port edge layer order offset
+  switch $edge {
+    north { set location [list $offset [microns [$die yMax]]] }
+    south { set location [list $offset [microns [$die yMin]]] }
+    east { set location [list [microns [$die xMax]] $offset] }
+    west { set location [list [microns [$die xMin]] $offset] }
+  }
+  place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+}
+
+# place_pin snaps a pin to the nearest track, so an offset off the track grid would
+# move the pin away from its table position without an error
+foreach row $rows {
+  lassign $row port edge layer order offset
+  set bpins [[$block findBTerm $port] getBPins]
+  if {[llength $bpins] == 0} {
+    error "pins: $port has no pin"
+  }
+  set box [[lindex $bpins 0] getBBox]
+  set along [expr {$edge in {north south} ? [$box xCenter] : [$box yCenter]}]
+  if {$along != [dbu $offset]} {
+    error "pins: $port placed at [microns $along] um along the $edge edge, the table gives $offset um"
   }
 }
 

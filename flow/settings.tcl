@@ -72,7 +72,6 @@ set lane_region_gap 10.0
 # pins: N and S use both vertical layers, E and W the horizontal one
 set pin_layers_ns {Metal2 Metal4}
 set pin_layer_ew Metal3
-set pin_pitch_side 4.8
 set pins_north_host {host_data* host_valid host_sof host_ready clk_vid}
 set pins_south_readback {rb_data* rb_valid rb_sof rb_ready clk_core_rb}
 set pins_east {px_data* px_valid px_sof px_sol px_rate* px_ready clk_core_px}
