@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+# usage: netlist_fault.py NETLIST FAULT OUT
+# Writes a copy of a flat netlist with one hand-made fault of the clock switch or the host guard.
+
+import re
+import sys
+
+# fault: instance name prefix, pin, and a constant or the net of another instance's pin
+FAULTS = {
+    # loss detector's kill input never reaches the vid leg
+    "kill": ("u_clocks.u_switch.u_vid_nand.u_cell", "B", "1'b1"),
+    # vid leg requested by vid_hold alone
+    "vid_request": ("u_clocks.u_switch.vid_rate_meta$", "D", "1'b0"),
+    # host_ready cleared by the core reset alone, not by a clk_vid loss
+    "host_guard": ("u_input.host_ready$", "RESET_B", ("u_input.rb_ready$", "RESET_B")),
+}
+
+
+def instance(text, prefix):
+    pattern = re.compile(r"\\" + re.escape(prefix) + r"\S*\s+\((.*?)\);", re.S)
+    found = list(pattern.finditer(text))
+    if len(found) != 1:
+        sys.exit(f"{len(found)} instances named {prefix}* in the netlist")
+    return found[0]
+
+
+def connection(pin):
+    return re.compile(r"\." + pin + r"\(\s*(\\\S+ |[^()\s]*)\s*\)")
+
+
+def main():
+    netlist, fault, out = sys.argv[1:4]
+    if fault not in FAULTS:
+        sys.exit(f"unknown fault {fault}, one of {' '.join(FAULTS)}")
+    prefix, pin, source = FAULTS[fault]
+    text = open(netlist).read()
+
+    if isinstance(source, tuple):
+        other = instance(text, source[0])
+        net = connection(source[1]).search(other.group(1))
+        if not net:
+            sys.exit(f"{source[0]}* has no pin {source[1]}")
+        source = net.group(1).strip()
+        if source.startswith("\\"):
+            source += " "
+
+    target = instance(text, prefix)
+    body, count = connection(pin).subn(lambda match: f".{pin}({source})", target.group(1))
+    if count != 1:
+        sys.exit(f"{prefix}* has no pin {pin}")
+    print(f"{fault}: {prefix}* pin {pin} now connects to {source.strip()}")
+    with open(out, "w") as stream:
+        stream.write(text[:target.start(1)] + body + text[target.end(1):])
+
+
+if __name__ == "__main__":
+    main()
