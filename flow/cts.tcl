@@ -252,7 +252,6 @@ foreach dx {-1 1} side {west east} {
   }
 }
 for {set depth 2} {$depth <= $trunk_levels} {incr depth} {
-  set parents $level
   set next {}
   foreach node $level {
     lassign $node net x y width height label
@@ -278,22 +277,21 @@ for {set depth 2} {$depth <= $trunk_levels} {incr depth} {
 }
 set taps $level
 
-# registers to the nearest register tap, clock gates and SRAMs to the nearest parent
-# of the taps, because the tree builder delays the registers beside an SRAM by the
-# SRAM's own clock latency
+# registers to the nearest register tap, clock gates and SRAMs to the quadrant of the
+# core that they stand in
 set tap_loads [dict create]
-set parent_gates [dict create]
+set quadrant_gates [dict create]
 foreach sink $sinks {
   lassign [location $sink] x y
   set master [[$sink getInst] getMaster]
   if {[$master getName] in $clock_gate_masters || [$master isBlock]} {
-    set candidates $parents
-  } else {
-    set candidates $taps
+    set quadrant [expr {$y < $centre_y ? "south" : "north"}][expr {$x < $centre_x ? "west" : "east"}]
+    dict lappend quadrant_gates $quadrant $sink
+    continue
   }
   set best {}
   set best_distance {}
-  foreach node $candidates {
+  foreach node $taps {
     lassign $node net node_x node_y
     set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
     if {$best eq {} || $distance < $best_distance} {
@@ -301,11 +299,7 @@ foreach sink $sinks {
       set best_distance $distance
     }
   }
-  if {$candidates eq $parents} {
-    dict lappend parent_gates $best $sink
-  } else {
-    dict lappend tap_loads $best $sink
-  }
+  dict lappend tap_loads $best $sink
 }
 
 # sinks split in two along the longer side of their box, until there are count groups
@@ -386,17 +380,27 @@ foreach tap $taps {
   puts [format "cts: %s drives %d sinks" [$net getName] [llength [dict get $tap_loads $net]]]
 }
 
-# The clock gates of a quarter are split into as many groups as its buffer has room
-# for beside the register taps, each on a gate tap at the centre of its gates.
+# The clock gates stand mostly in the seam lanes around the corridor, far from the
+# trunk quarters. They take their own way from the switch output: one root for each
+# quadrant beside the switch, which drives a gate tap for each 64 gates or fewer, so
+# that two levels reach every gate. Roots at the centre of their taps loaded the
+# switch's output gate with their wires, to a 1.4 ns slew.
 set gate_taps {}
-dict for {parent gates} $parent_gates {
-  set room [expr {$tree_cluster_size - [llength [sinks_of $parent]]}]
+set gates_per_tap [expr {$tree_cluster_size * $tree_cluster_size}]
+dict for {quadrant gates} $quadrant_gates {
+  set groups [split_groups $gates [expr {([llength $gates] + $gates_per_tap - 1) / $gates_per_tap}]]
+  set points {}
+  foreach group $groups {
+    lappend points [centre_of $group]
+  }
+  set root [add_buffer clk_core_gates_$quadrant $core_net $centre_x $centre_y]
+  lappend trunk_nets $root
   set index 0
-  foreach group [split_groups $gates [expr {min($room, [llength $gates])}]] {
-    set net [add_buffer [$parent getName]_gates_$index $parent {*}[centre_of $group]]
+  foreach group $groups point $points {
+    set net [add_buffer clk_core_gates_${quadrant}_$index $root {*}$point]
     dict set tap_loads $net $group
     lappend gate_taps $net
-    puts [format "cts: %s drives %d clock gates" [$net getName] [llength $group]]
+    puts [format "cts: %s drives %d clock gates and SRAM clocks" [$net getName] [llength $group]]
     incr index
   }
 }
@@ -553,9 +557,10 @@ set_propagated_clock [all_clocks]
 
 # The trees below the register taps are shallower than the way through a clock gate,
 # and the SRAM clocks come early. Buffers go in front of each register tap and SRAM
-# clock pin until it arrives with the gated registers on average, but no register of
-# a tap later than the latest gated one. A second round adds what the first fell
-# short by.
+# clock pin until it arrives a little ahead of the gated registers on average, but no
+# register of a tap later than the latest gated one, because the routed wires delay
+# the taps' trees more than the estimate shows. A second round adds what the first
+# fell short by.
 proc clock_pins_below {net} {
   set pins {}
   foreach sink [sinks_of $net] {
@@ -605,7 +610,7 @@ proc delay_chain {name iterm count} {
 set padded 0
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
-  set target [mean_arrival $gated_registers]
+  set target [expr {[mean_arrival $gated_registers] - $delay_target_offset}]
   set limit [tcl::mathfunc::max {*}[lmap pin $gated_registers {arrival $pin}]]
   set added 0
   foreach net $tap_nets {
@@ -750,6 +755,9 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+set arrivals [lsort -real [lmap pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] \
+  {get_property $pin arrival_max_rise}]]
+puts [format "cts: clk_core registers from %.3f to %.3f ns at the placement estimate" [lindex $arrivals 0] [lindex $arrivals end]]
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
