@@ -228,13 +228,18 @@ $(FLOW_OUT)/$(DESIGN).png: $(FLOW_OUT)/7_place_detail.def $(FLOW_COMMON) flow/pi
 
 picture: $(FLOW_OUT)/$(DESIGN).png
 
-# the small picture that the README shows, committed from the last placed or routed layout
-doc/images/layout.png: FORCE
-	@mkdir -p $(@D)
-	FLOW_DEF=$(or $(PICTURE_DEF),$(FLOW_OUT)/7_place_detail.def) FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=3.0 \
-	  $(VIEWER) flow/picture.tcl > $(FLOW_OUT)/picture_small.log 2>&1 || { tail -20 $(FLOW_OUT)/picture_small.log; exit 1; }
+# the small picture that the README shows, committed, drawn from the routed layout. The
+# seam lane fences are taken from the placed layout, because the clock stage removes them.
+# An empty PICTURE_FENCE_DEF leaves them out.
+PICTURE_DEF ?= $(FLOW_OUT)/final.def
+PICTURE_FENCE_DEF ?= $(FLOW_OUT)/7_place_detail.def
+DOC_PICTURE ?= doc/images/layout.png
 
-doc-picture: doc/images/layout.png
+$(DOC_PICTURE): $(PICTURE_DEF) $(PICTURE_FENCE_DEF) flow/layout_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/layout_picture.py $(PICTURE_DEF) $@ $(if $(PICTURE_FENCE_DEF),--fences $(PICTURE_FENCE_DEF))
+
+doc-picture: $(DOC_PICTURE)
 
 # floorplan and scan targets on the placed DEF, in a tool apart from the one that placed it
 check-floorplan: $(FLOW_OUT)/7_place_detail.def $(FLOW_OUT)/3_scan_swap.def
