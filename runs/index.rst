@@ -100,3 +100,23 @@ reaches the stage that has them.
      - 0 of 862 rules, lvs pass
      - 3.034 mm2
      - signoff-third
+   * - freeze-outline
+     - 092412a
+     - GDS, flow's own route check, third-run tree
+     - +0.105
+     - 0.000
+     - +0.030 (fast)
+     - 10 gcells at first route, 0 after
+     - 0
+     - 61.7% at start
+     - closure
+   * - gate-roots
+     - 2fb3bd9
+     - GDS, flow's own route check and clock report
+     - +0.154
+     - 0.000
+     - +0.053 (fast)
+     - 41 gcells at first route, 0 after
+     - 0
+     - 65.3% placed
+     - closure
