@@ -362,7 +362,10 @@ proc fanout_tree {name net sinks depth cell} {
   }
 }
 
-# taps over a macro stack without a register near them are taken out again
+# Each register tap drives a tree of its own registers, as shallow as their count
+# allows. The tree builder's trees took six levels for 116 registers, and their taps
+# came 0.2 to 0.4 ns after the gated registers, which padding cannot take back.
+# Taps over a macro stack without a register near them are taken out again.
 set tap_nets {}
 set tree_level_nets {}
 foreach tap $taps {
@@ -375,9 +378,10 @@ foreach tap $taps {
     odb::dbNet_destroy $net
     continue
   }
-  move_to [dict get $tap_loads $net] $net
+  set loads [dict get $tap_loads $net]
+  fanout_tree [$net getName] $net $loads [tree_depth [llength $loads]] $gate_driver
   lappend tap_nets $net
-  puts [format "cts: %s drives %d sinks" [$net getName] [llength [dict get $tap_loads $net]]]
+  puts [format "cts: %s drives %d sinks on %d levels" [$net getName] [llength $loads] [tree_depth [llength $loads]]]
 }
 
 # The clock gates stand mostly in the seam lanes around the corridor, far from the
@@ -489,6 +493,22 @@ move_to $north $north_net
 move_to $south $south_net
 puts "cts: bus spine to [llength $north] flops in the north band and [llength $south] in the south band"
 
+# registers on the clk_vid mux's output itself behind a buffer of their own, because
+# beside the spine their clock slew came to 158 ps at sign-off's typical corner
+set local {}
+foreach sink [sinks_of $bus_net] {
+  set master [[[$sink getInst] getMaster] getName]
+  if {$master ni $clock_gate_masters && ![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+    lappend local $sink
+  }
+}
+if {[llength $local] > 0} {
+  set local_net [add_buffer clk_vid_local $bus_net {*}[centre_of $local] {} $forwarded_buffer]
+  move_to $local $local_net
+  lappend trunk_nets $local_net
+  puts "cts: [llength $local] other clk_vid sinks behind a buffer"
+}
+
 # trunk cells stay as built, and only the nets below them get trees
 # trunk nets on double width and spacing, so their wire delay stays small
 create_ndr -name clock_trunk -width *2 -spacing *2
@@ -540,7 +560,7 @@ proc behind {nets} {
   return $found
 }
 
-set roots [concat $tap_nets [list $north_net $south_net]]
+set roots [list $north_net $south_net]
 foreach pin {u_clocks.u_ring_mux.u_out_nand.u_cell/Y u_clocks.u_osc_mux.u_out_nand.u_cell/Y} {
   lappend roots [[find_iterm $pin] getNet]
 }
@@ -556,11 +576,12 @@ clock_tree_synthesis -clk_nets $names -buf_list $tree_buffers -root_buf $clock_b
 set_propagated_clock [all_clocks]
 
 # The trees below the register taps are shallower than the way through a clock gate,
-# and the SRAM clocks come early. Buffers go in front of each register tap and SRAM
-# clock pin until it arrives a little ahead of the gated registers on average, but no
-# register of a tap later than the latest gated one, because the routed wires delay
-# the taps' trees more than the estimate shows. A second round adds what the first
-# fell short by.
+# and the SRAM clocks come early. Buffers go in front of each register tap until its
+# registers arrive a little ahead of the gated registers on average, but no register
+# of a tap later than the latest gated one, because the routed wires delay the taps'
+# trees more than the estimate shows. The SRAM clocks are brought to the same time,
+# because their read data takes most of the cycle (6.8 ns at the slow corner). A
+# second round adds what the first fell short by.
 proc clock_pins_below {net} {
   set pins {}
   foreach sink [sinks_of $net] {
@@ -607,13 +628,29 @@ proc delay_chain {name iterm count} {
   move_to [list $iterm] $net
 }
 
+# each first branch of a register tap's tree is padded on its own, because the
+# registers beside the stacks, which take the SRAM read data, came early within
+# their tap
+set tap_branches {}
+foreach net $tap_nets {
+  foreach sink [sinks_of $net] {
+    set inst [$sink getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend tap_branches [[$inst findITerm X] getNet]
+    } elseif {$net ni $tap_branches} {
+      lappend tap_branches $net
+    }
+  }
+}
+
 set padded 0
 for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
   set target [expr {[mean_arrival $gated_registers] - $delay_target_offset}]
+  set sram_target $target
   set limit [tcl::mathfunc::max {*}[lmap pin $gated_registers {arrival $pin}]]
   set added 0
-  foreach net $tap_nets {
+  foreach net $tap_branches {
     set registers [clock_pins_below $net]
     set tap_count 0
     if {[llength $registers] > 0} {
@@ -634,7 +671,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
   foreach pin $sram_pins {
-    set count [expr {min([delay_count $target [arrival $pin]], max(0, int(($limit - [arrival $pin]) / $delay_buffer_step)))}]
+    set count [expr {min([delay_count $sram_target [arrival $pin]], max(0, int(($limit - [arrival $pin]) / $delay_buffer_step)))}]
     if {$count > 0} {
       delay_chain clk_core_delay_$padded $pin $count
       incr padded

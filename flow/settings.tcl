@@ -134,7 +134,7 @@ set gate_driver sg13g2_buf_16
 set forwarded_buffer sg13g2_buf_4
 set delay_buffer sg13g2_buf_4
 set delay_buffer_step 0.12
-set delay_target_offset 0.2
+set delay_target_offset 0.1
 set tree_buffers {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8
 set tree_rule root_only
