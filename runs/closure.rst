@@ -83,6 +83,12 @@ estimate shows.
      - 0.562
      - 0.499
      - +0.154, +0.053
+   * - own tap trees, SRAM clocks with the taps, 2775103
+     - 2.777
+     - 0.620
+     - 0.512
+     - 0.448
+     - +0.142, +0.043
 
 Insertion is met in both rate modes at every corner (2.873 ns in low_rate at
 the slow corner, the two modes 0.014 ns apart), and skew is met at the typical
@@ -119,6 +125,28 @@ taken out again:
      - setup -0.46 ns
      - the global-route estimate was 0.1 to 0.2 ns off in both directions on the routed layout, so the branches did not meet, and the added buffers cost setup
 
+The latest registers on the quadrant-root layout were those of the register
+taps. The tree builder had given each tap a binary tree, six levels deep for
+the 116 registers of one tap, and the taps came 0.2 to 0.4 ns after the gated
+registers, which padding cannot take back. At commit 2775103 each tap drives
+a tree of its own, as shallow as its count allows (two to four levels), each
+first branch of a tap's tree is padded on its own, the taps are padded to
+0.1 ns short of the gated mean and the SRAM clocks to the same time. Two
+intermediate runs in a flow folder of their own showed the trade at the
+SRAMs: with the SRAM clocks at the gated mean the skew was 0.585 ns but the
+SRAM read paths into the early registers beside the stacks missed setup by
+0.057 ns (the read takes 6.79 ns at the slow corner), and with them 0.2 ns
+earlier setup was met but the skew was 0.660 ns. On the layout of 2775103 the
+earliest and latest registers are both behind seam-lane gates: the gates see
+the clock between 1.72 and 1.94 ns, and their branches take 0.57 to 0.84 ns.
+Balancing the gate taps of the four quadrants against each other is the next
+step.
+
+The main flow rebuilt from an empty folder at 2775103 gave the same slack to
+the picosecond as the folder of its own (setup +0.142 ns, hold +0.043 ns),
+and its floorplan check, route check (with the pending rows), four-state
+reset simulation and scan shift simulation through all 40 chains passed.
+
 A gate cloned for each cluster of its registers, which would shorten the
 branches of the seam-lane gates, was tried on a copy of the routed netlist
 with one gate cloned. The equivalence check ended INCONCLUSIVE after 22
@@ -130,8 +158,8 @@ Routing
 -------
 
 The first global route of every run in this outline ended with gcells over
-capacity: 10 with the third-run tree and 41 with the quadrant roots, one
-track over in each. They lie at the inner edges of the west stacks (x 778 to
+capacity: 10 with the third-run tree, 41 with the quadrant roots and 38 at
+2775103, one track over in each. They lie at the inner edges of the west stacks (x 778 to
 813 um, where the line-buffer read data runs east into the lanes), above the
 south-east stack's gain table, and at the west die edge below the north-west
 stack. The router's later iterations clear them, and detailed routing ended
@@ -141,7 +169,7 @@ the count, and it stands in the pending list.
 Open
 ----
 
-- clk_core skew at the slow corner, 0.750 ns against 0.6 ns.
-- Overflow at the first global route, 41 gcells.
+- clk_core skew at the slow corner, 0.620 ns against 0.6 ns (2775103).
+- Overflow at the first global route, 38 gcells (2775103).
 - The first-route variation of the route and ECO record, which three repeat
   runs of the same stage did not show again, stays listed.

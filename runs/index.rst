@@ -120,3 +120,23 @@ reaches the stage that has them.
      - 0
      - 65.3% placed
      - closure
+   * - signoff-fourth
+     - 2fb3bd9
+     - GDS, whole sign-off run
+     - +0.071
+     - 0.000
+     - +0.087
+     - 41 gcells at first route, 0 after
+     - 0 of 862 rules, lvs pass
+     - 3.008 mm2
+     - signoff-fourth
+   * - tap-trees
+     - 2775103
+     - GDS, flow's own route check and clock report
+     - +0.142
+     - 0.000
+     - +0.043 (fast)
+     - 38 gcells at first route, 0 after
+     - 0
+     - see record
+     - closure
