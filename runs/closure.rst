@@ -147,6 +147,11 @@ the picosecond as the folder of its own (setup +0.142 ns, hold +0.043 ns),
 and its floorplan check, route check (with the pending rows), four-state
 reset simulation and scan shift simulation through all 40 chains passed.
 
+``signoff run --only clocks,slack`` on the layout of 2775103, in a folder of
+its own, passed both: clocks 27 of 27 items, with the clock slew of the
+clk_vid reset flops back under 150 ps, and slack 60 of 60 items, with setup
++0.181 ns and hold +0.076 ns worst over all modes and corners.
+
 A gate cloned for each cluster of its registers, which would shorten the
 branches of the seam-lane gates, was tried on a copy of the routed netlist
 with one gate cloned. The equivalence check ended INCONCLUSIVE after 22
