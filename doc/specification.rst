@@ -594,6 +594,20 @@ edges is free of macros over the full height, and the bus crosses it in
 Metal2 and Metal4. Between the west and east stacks the column is 1,315 um
 wide, and the floor between the two west stacks is 525 um high.
 
+The strips between the die edge and the stacks hold too few tracks for the
+channel wiring and are closed to the router, so the channels of a west stack
+open only to the east. Their wiring, about 140 nets a channel, runs along the
+23 um strip between the stack and the lanes, past the stack's last macro, and
+turns west into the floor round that macro's inner corner. The strip beside
+the last macro and the floor at its corner (103 x 80 um) are kept free of
+cells and rows. The gain table ends the south-east stack with its pins facing
+the lanes, and the wiring from the floor west of it crosses above its west
+corner, where 120 x 40 um of the lane floor is kept free in the same way. The
+keep-outs take 0.024 mm2 of the floor outside the lanes and 0.005 mm2 of the
+lanes. Rows are cut out of them, because the via stacks that join the rails
+to each TopMetal1 strap take about nine tracks from every gcell column that
+they cross.
+
 Bus stage 1 sits in a band along the north edge and stage 2 in one along the
 south edge, under placement regions that hold nothing else. Each stage is 152
 scan flops, about 0.01 mm2, so a 40 um band (0.039 mm2) holds it with its

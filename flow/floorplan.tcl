@@ -48,6 +48,7 @@ puts "floorplan: [llength $macros] SRAM macros"
 set channel [dbu $macro_channel]
 set halo [dbu $macro_halo]
 set stacked {}
+set stack_ends [dict create]
 foreach {corner entry} $stacks {
   lassign $entry orient patterns
   set members {}
@@ -103,6 +104,7 @@ foreach {corner entry} $stacks {
     }
     set previous $inst
   }
+  dict set stack_ends $corner $previous
 }
 if {[llength $stacked] != [llength $macros]} {
   error "floorplan: [llength $stacked] of [llength $macros] macros are in a stack"
@@ -379,5 +381,60 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
   puts [format "floorplan: seam_lane%d holds %d cells, %.3f mm2 before scan, in %.3f mm2" \
     $lane [llength [$group getInsts]] [expr {$area / 1e6}] [expr {$floor / 1e6}]]
 }
+
+# routing keep-outs at the stack ends
+# Rows are cut out of a keep-out too, because the via stacks that join their rails to
+# each TopMetal1 strap take about nine of the vertical tracks in a gcell column.
+proc add_keepout {box} {
+  lassign $box x0 y0 x1 y1
+  set block [ord::get_db_block]
+  odb::dbBlockage_create $block {*}$box
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds xMax] <= $x0 || [$bounds xMin] >= $x1 || [$bounds yMax] <= $y0 || [$bounds yMin] >= $y1} {
+      continue
+    }
+    set site [$row getSite]
+    set pitch [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x0 [$bounds xMin]
+    set row_x1 [$bounds xMax]
+    set row_y [$bounds yMin]
+    odb::dbRow_destroy $row
+    set west [expr {($x0 - $row_x0) / $pitch}]
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $west $pitch
+    }
+    set start [expr {$row_x0 + (($x1 - $row_x0 + $pitch - 1) / $pitch) * $pitch}]
+    set east [expr {($row_x1 - $start) / $pitch}]
+    if {$east > 0} {
+      odb::dbRow_create $block ${name}_east $site $start $row_y $orient HORIZONTAL $east $pitch
+    }
+  }
+  puts "floorplan: routing keep-out at [lmap value $box {microns $value}]"
+}
+
+# The channels of a west stack open only to the east, so all their wiring runs down the
+# strip beside the stack's last macro and turns west into the floor round its corner,
+# along that macro's own pins. The strip and the corner of the floor hold no cells.
+set keepout [dbu $routing_keepout]
+foreach corner {nw sw} {
+  set box [[dict get $stack_ends $corner] getBBox]
+  if {$corner eq "sw"} {
+    set y0 [expr {[$box yMax] + $halo}]
+    set y1 [expr {$y0 + $keepout}]
+  } else {
+    set y1 [expr {[$box yMin] - $halo}]
+    set y0 [expr {$y1 - $keepout}]
+  }
+  add_keepout [list [expr {[$box xMax] - $keepout}] $y0 $column_left $y1]
+  add_keepout [list [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $halo}] $column_left [expr {[$box yMax] + $halo}]]
+}
+
+# The gain table ends the south-east stack with its pins facing the lanes. Its west
+# corner is where the wiring from the floor west of it turns east over that edge.
+set box [[dict get $stack_ends se] getBBox]
+add_keepout [list [expr {[$box xMin] - $keepout / 2}] $east_bottom [expr {[$box xMin] + $keepout}] [expr {$east_bottom + $keepout / 2}]]
 
 save_stage 1_floorplan

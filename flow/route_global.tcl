@@ -10,17 +10,21 @@ foreach {layer adjustment} $layer_adjustments {
 # The strips between the die edge and the corner stacks hold only a few tracks, and
 # the wires from the stack channels crowded into them. Closed to the global router,
 # they leave those wires to the inner ends of the channels.
+# Each strip reaches over the macro's halo. The router cuts only the gcells that a
+# region covers whole, and the gcell column across the macro's edge kept about nine
+# tracks of the strip, into which it still threaded the west channel wiring.
 set block [ord::get_db_block]
 set die [$block getDieArea]
+set reach [dbu $macro_halo]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
   if {[$box xMin] - [$die xMin] < [dbu [expr {$core_margin * 2}]]} {
-    set strip [list [microns [$die xMin]] [microns [$box yMin]] [microns [$box xMin]] [microns [$box yMax]]]
+    set strip [list [microns [$die xMin]] [microns [$box yMin]] [microns [expr {[$box xMin] + $reach}]] [microns [$box yMax]]]
   } elseif {[$die xMax] - [$box xMax] < [dbu [expr {$core_margin * 2}]]} {
-    set strip [list [microns [$box xMax]] [microns [$box yMin]] [microns [$die xMax]] [microns [$box yMax]]]
+    set strip [list [microns [expr {[$box xMax] - $reach}]] [microns [$box yMin]] [microns [$die xMax]] [microns [$box yMax]]]
   } else {
     continue
   }

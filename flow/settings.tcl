@@ -68,6 +68,7 @@ set output_strip_width 120.0
 set lane_density 0.71
 if {[info exists ::env(FLOW_LANE_DENSITY)]} { set lane_density $::env(FLOW_LANE_DENSITY) }
 set lane_region_gap 10.0
+set routing_keepout 80.0
 
 # pins: N and S use both vertical layers, E and W the horizontal one
 set pin_layers_ns {Metal2 Metal4}

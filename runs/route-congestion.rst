@@ -1,0 +1,143 @@
+Overflow at the first global route
+==================================
+
+In the freeze outline the first global route ended with 40 gcells over
+capacity, which the route check fails. The runs below were made in a work
+tree of their own with the netlist and SDC of the main build, on 8 threads,
+and each is deterministic: the unchanged flow gave 40 again with the same
+report.
+
+Causes
+------
+
+The 40 gcells fell in three places.
+
+The west die edge beside the north-west stack's last macro held 27 of them
+(x 7 to 14 um, y 1,224 to 1,418 um, capacity 9, usage 10). The global route
+step closes the strips between the die edge and the stacks, but a strip ends
+at the macro edge (x 10.08 um), inside a gcell. The gcell column across the
+macro edge, which the strip covered only in part, kept about nine tracks, and
+the router threaded channel wiring of the north-west stack down the die edge
+through it.
+
+The east end of the west floor (x 778 to 813 um, y 590 to 1,231 um) held 12.
+The channels of a west stack open only to the east, so their wiring (about
+140 nets a channel) runs along the strip between the stack and the lanes and
+turns west into the floor round the corner of the stack's last macro. The
+floor there was 80 to 95% full after the clock tree, and the overflowing
+gcells were the ones that hold a TopMetal1 strap (x 780 and 810 um), whose
+via stacks down to every rail take about nine tracks of a gcell column.
+
+Above the gain table (x 2,477 to 2,520 um, y 655 to 734 um) there were 2.
+The table ends the south-east stack with its pins facing the lanes, and the
+wiring from the floor west of it (output unit, table registers) crosses
+above its west corner into lane cells that were 95% full after the tree.
+
+Fix
+---
+
+- The closed strips reach over the macro halo, so that the gcell column
+  across the macro edge is closed too (route global stage).
+- The strip beside each west stack's last macro and the corner of the floor
+  at its end (103 x 80 um) hold no cells and no rows, and neither do
+  120 x 40 um of lane floor at the gain table's west corner (floorplan
+  stage). The rows are cut out, because their rails' via stacks under the
+  TopMetal1 straps would otherwise keep taking the tracks that the
+  keep-outs free.
+
+.. list-table:: First global route, gcells over capacity
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow
+     - Where
+   * - base
+     - none
+     - 40
+     - die edge 27, west floor 12, gain table 2
+   * - strip only
+     - closed strips over the halo, global route alone on the base placement
+     - 13
+     - gain table 5, west floor 7, lane 1 1
+   * - final
+     - strips and keep-outs with rows cut
+     - 1
+     - x 792 um, y 698 um, vertical, capacity 14, usage 16
+
+The last gcell lies across the south-west stack's east edge at the height of
+its last macro's pin edge, where 4.6 um of the gcell are free of the macro.
+Other keep-out shapes tried on the way (wider or narrower floor corners, the
+strip beside the whole stack, lane columns beside the last macro, a taller
+keep-out at the gain table, or the macro's own pin row left out of the
+corner) ended with 2 to 17 gcells over, in the same corners, in the east
+strip beside the north-east stack, or in lane 1 where the clock tree's branch
+buffers fill the floor (x 1,700 to 1,840 um, y 1,000 to 1,150 um, 97% after
+the tree). The requirement of zero overflow is not met.
+
+Timing and checks
+-----------------
+
+.. list-table:: Route check and slack, worst and total in ns
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Final
+   * - overflow at the first global route
+     - 40
+     - 1
+   * - router violations, unrouted nets, antenna violations
+     - 0, 0, 0
+     - 0, 0, 0
+   * - setup, high_rate, slow, after global route repair
+     - +0.210
+     - +0.306
+   * - setup and hold before the ECO stage (high_rate slow, fast)
+     - +0.143, +0.032
+     - +0.152, +0.023
+   * - setup, high_rate, slow, final
+     - -0.163, -0.517
+     - -0.656, -2.456
+   * - hold, fast, final (every mode)
+     - -0.105, -2.19
+     - -0.104, -5.45
+
+These runs to the end were made with a clock tree whose ECO stage added
+delay buffers in front of the clock gates on the routed layout, a step that
+was later taken out of the flow (closure record), and their final slack
+reflects that step: its buffers were legalized up to 600 um from their gates.
+
+The keep-outs were then applied on top of commit 2775103, whose tree has no
+such step, and the main flow run to the end on 8 threads gave:
+
+.. list-table:: Keep-outs on the tree of 2775103
+   :header-rows: 1
+
+   * - Item
+     - 2775103
+     - with the keep-outs
+   * - gcells over capacity at the first global route
+     - 38
+     - 4
+   * - setup, high_rate slow (ns)
+     - +0.142
+     - +0.081
+   * - hold, fast (ns)
+     - +0.043
+     - +0.065
+   * - clk_core insertion, slow, high_rate (ns)
+     - 2.777
+     - 2.741
+   * - clk_core skew, slow, high_rate and low_rate (ns)
+     - 0.620, 0.621
+     - 0.563, 0.572
+   * - clk_core skew, typical and fast (ns)
+     - 0.512, 0.448
+     - 0.447, 0.385
+
+The route check passed with the remaining overflow listed, the clock report
+met every target, and there was no router violation and no unrouted net.
+The floorplan check passed on the keep-out layout of the study, with the
+lane fences at 74.7%, 76.4% and 74.6%; it was not rerun on this layout, and
+neither were the reset and scan simulations or any sign-off check.
