@@ -138,6 +138,6 @@ such step, and the main flow run to the end on 8 threads gave:
 
 The route check passed with the remaining overflow listed, the clock report
 met every target, and there was no router violation and no unrouted net.
-The floorplan check passed on this layout (placed utilization 65.8%, lane
+The floorplan check passed on this layout (placed utilization 65.3%, lane
 fences at 74.7%, 76.4% and 74.6%). The reset and scan simulations and the
 sign-off checks were not run on it.
