@@ -89,11 +89,17 @@ route: $(FLOW_OUT)/final.def
 route-check: $(FLOW_OUT)/final.def
 	python3 flow/route_check.py $(FLOW_OUT) signoff/pending
 
-# the kit's cell and SRAM layouts merged under the routed DEF
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/gds.py
+# the kit's cell and SRAM layouts merged under the routed DEF, then metal fill in the
+# top cell on Metal1 to TopMetal1
+$(FLOW_OUT)/merged.gds: $(FLOW_OUT)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FLOW_OUT)/final.def $@ > $(FLOW_OUT)/gds.log 2>&1 \
 	  || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
 	@cat $(FLOW_OUT)/gds.log
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/merged.gds flow/metal_fill.py
+	FILL_THREADS=$(PNR_THREADS) taskset -c $(PNR_CPUS) $(PYTHON_EXE) flow/metal_fill.py $< $(DESIGN) $@ \
+	  > $(FLOW_OUT)/metal_fill.log 2>&1 || { tail -20 $(FLOW_OUT)/metal_fill.log; exit 1; }
+	@cat $(FLOW_OUT)/metal_fill.log
 
 gds: $(FLOW_OUT)/final.gds
 
@@ -283,13 +289,16 @@ ci:
 	exit $$status
 
 # the whole level from a clean flow folder to GDS, the sign-off command on it, then the
-# project's own checks on the same layout
+# project's own checks on the same layout, the final netlist's equivalence with the RTL
+# included. SIGNOFF_ARGS=--record writes runs/signoff.csv from this run.
+SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(FLOW_OUT)
 	$(MAKE) gds power-sources
 	@status=0; \
-	taskset -c $(PNR_CPUS) signoff run -j $(PNR_THREADS) $(SIGNOFF_CONFIG) || status=1; \
+	taskset -c $(PNR_CPUS) signoff run -j $(PNR_THREADS) $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k clock-report check-floorplan route-check reset-sim scan-sim || status=1; \
+	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_OUT)/final.v || status=1; \
 	exit $$status
 
 clean-flow:

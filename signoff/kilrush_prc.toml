@@ -26,6 +26,10 @@ sdc = ["constraints/low_rate.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
+# the GDS carries metal fill on Metal1 to TopMetal1, so the kit's density rules are judged
+[decks]
+density = true
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
