@@ -10,7 +10,7 @@ CHECK_MODELS := \
     core_behavioral_bm_bist.v 512x64_c2_bm_bist.v 256x32_c2_bm_bist.v) \
   $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/, sg13g2_udp.v sg13g2_stdcell.v)
 
-.PHONY: scan-sim scan-sim-fails reset-sim reset-sim-netlist reset-sim-fails reset-sim-broken
+.PHONY: scan-sim scan-sim-fails reset-sim reset-sim-netlist reset-sim-fails reset-sim-broken unit-sim unit-sim-fails
 
 # scan shift
 SCAN_DIR := build/scan_sim
@@ -96,3 +96,19 @@ reset-sim-fails: $(RESET_RTL) tests/reset/reset_tb.sv
 
 reset-sim-broken:
 	$(call reset_runs,$(addprefix $(RESET_DIR)/broken/,$(RESET_RTL)),$(RESET_DIR)/broken)
+
+# unit testbench of the tile signature, with the third signature SRAM's write enable tied
+# low in a copy of the RTL, which the top-level testbench cannot reach in its time
+UNIT_DIR := build/unit
+
+unit-sim:
+	SIM_CPUS=$(PNR_CPUS) SIM_DIR=$(UNIT_DIR)/tile_crc tools/sim_unit.sh tests/unit/front/tile_crc.f tb_tile_crc
+
+unit-sim-fails:
+	@rm -rf $(UNIT_DIR)/broken; mkdir -p $(UNIT_DIR)/broken; cp -r rtl $(UNIT_DIR)/broken/rtl
+	@sed -i 's/\(u_sig_ram2 (.*\.write(\)port_write)/\11'"'"'b0)/' $(UNIT_DIR)/broken/rtl/prc_tile_crc.sv
+	@! cmp -s rtl/prc_tile_crc.sv $(UNIT_DIR)/broken/rtl/prc_tile_crc.sv || { echo "unit-sim-fails: the fault was not planted"; exit 1; }
+	@if RTL_DIR=$(UNIT_DIR)/broken/rtl SIM_CPUS=$(PNR_CPUS) SIM_DIR=$(UNIT_DIR)/broken/sim \
+	    tools/sim_unit.sh tests/unit/front/tile_crc.f tb_tile_crc; then \
+	  echo "unit-sim-fails: the tile signature testbench passed with the write enable tied low"; exit 1; \
+	else echo "unit-sim-fails: failed, as it must"; fi

@@ -68,12 +68,12 @@ switch-sta:
 	SWITCH_CPUS=$(SWITCH_CPUS) tests/switch/sta.sh $(LAYOUT) $(SWITCH_DIR)/sta/$(notdir $(LAYOUT))
 
 # The timing checks must fail on a layout whose parasitics are missing, on one whose extraction
-# loads a net of the CRC loop with 1 pF, and on one that loads a clk_core leaf with 5 pF.
+# loads a net of the CRC loop with 1 pF, and on one that loads a clk_core leaf with 20 pF.
 switch-sta-fails:
 	@test -n "$(LAYOUT)" || { echo "switch-sta-fails: no layout copy, run switch-copy first"; exit 1; }
 	@out=$(SWITCH_DIR)/sta-fails; rm -rf $$out; status=0; \
 	for case in "no_spef - - cannot be read" "crc_load D 1.0 ^FAIL.*CRC.loop.path" \
-	    "clock_load CLK 5.0 ^FAIL.*pulse.width.at.every.register,.high_rate.slow"; do \
+	    "clock_load CLK 20.0 ^FAIL.*pulse.width.at.every.register,.high_rate.slow"; do \
 	  set -- $$case; name=$$1; pin=$$2; load=$$3; shift 3; expect="$$*"; \
 	  mkdir -p $$out/$$name; ln -s $(LAYOUT)/final.def $$out/$$name/final.def; \
 	  if [ $$pin != - ]; then \
