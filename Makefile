@@ -285,7 +285,7 @@ ci:
 	$(MAKE) -k place early check-floorplan || status=1; \
 	$(MAKE) route-check || status=1; \
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_OUT)/final.v || status=1; \
-	$(MAKE) -k reset-sim scan-sim || status=1; \
+	$(MAKE) -k reset-sim scan-sim unit-sim || status=1; \
 	exit $$status
 
 # the whole level from a clean flow folder to GDS, the sign-off command on it, then the
@@ -297,7 +297,7 @@ signoff:
 	$(MAKE) gds power-sources
 	@status=0; \
 	taskset -c $(PNR_CPUS) signoff run -j $(PNR_THREADS) $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k clock-report check-floorplan route-check reset-sim scan-sim || status=1; \
+	$(MAKE) -k clock-report check-floorplan route-check reset-sim scan-sim unit-sim || status=1; \
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_OUT)/final.v || status=1; \
 	exit $$status
 
