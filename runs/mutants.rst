@@ -30,8 +30,9 @@ simulators. The writes now use constant indices.
    * - ``u_input.frame_host`` never reset
      - the flag is read only while a frame is active, and every frame sets it
    * - ``!write`` stuck at 0 in ``u_tile_crc.u_sig_ram2``
-     - the third signature macro holds tiles of rows 228 and below, and the
-       bench's frames are at most a few tile rows tall to keep runs short
+     - the third signature macro holds tiles 2048 and up, from tile row 227,
+       and the bench's frames are at most a few tile rows tall to keep runs
+       short; the tile signature's unit testbench catches it (below)
    * - ``frames_dirty_q`` update inverted in ``prc_ring``
      - it only adds status transfers, which change no register value
    * - one data bit of the CRC step inverted
@@ -96,6 +97,52 @@ specification, Core reset and Test mode): 515 and 513 on the RTL.
      - ``rb_ready rose 515 clk_core edges after a core reset in test mode
        and 513 in functional mode, expected two fewer in test mode``
 
-The third signature SRAM's survivor can be caught by two frames of at least
-228 tile rows, about 5.3 ms of simulated time each, which would add 80 to
-100 s to every bench run and to every mutant; it is left as a listed weakness.
+The third signature SRAM's survivor
+------------------------------------
+
+A top-level run that reaches that memory needs two frames of 228 tile rows.
+Such a run was written and caught the mutant, a copy of the RTL with
+``u_sig_ram2``'s write enable tied low failing on ``px_rate`` in row 227 of
+the second frame. In sign-off's bench (``--only bench``, at commit fc5bd60
+with the run added) it took 85 s, against 1 to 2 s for each other run and
+100 s for all together, and the bench warned that runs over 40 s in all make
+the gate-level simulation and the mutation check slow. The gate-level check
+repeats every run on two netlists from four starts, so the run would add
+eight gate-level simulations of 1.3 million cycles each to the whole
+sign-off run. The run was therefore left out of the top-level testbench, and
+the mutant still survives sign-off's draw.
+
+The weakness is closed at unit level instead. The tile signature's unit
+testbench (tests/unit/front, ``make unit-sim``) sends tile rows 0, 1, 113,
+114, 227, 228, 298 and 299 straight to ``prc_tile_crc``, which covers both
+ends of all three signature memories, four times after a reset, with a third
+of the tiles changed in two of the passes, and checks ``sig_match`` of every
+tile against a reference CRC-32 of its words. It runs in under a second in
+the four-state simulator and is part of ``make ci`` and ``make signoff``.
+
+.. list-table:: Tile signature unit testbench at commit b1c9ed3
+   :header-rows: 1
+
+   * - RTL
+     - Verdict
+     - Tiles checked in the faulty memory
+   * - unchanged
+     - ``UNIT PASS``
+     - 
+   * - ``u_sig_ram0`` write enable tied low
+     - ``UNIT FAIL (75 errors)``
+     - 75
+   * - ``u_sig_ram1`` write enable tied low
+     - ``UNIT FAIL (48 errors)``
+     - 48
+   * - ``u_sig_ram2`` write enable tied low
+     - ``UNIT FAIL (93 errors)``, first at tile 2048 (row 227 column 5)
+     - 93
+
+``make unit-sim-fails`` repeats the last row. In four states the memory that
+is never written reads unknown, so every checked tile of it fails. With the
+memory started at random or zero values, the fault still fails the run on
+the unchanged tiles, which then read as changed. The unit testbench sends
+rows out of frame order and without frame starts, which the input stage never
+does, and leaves frame sequencing, short frames and a core reset between
+passes to the top-level testbench.
