@@ -23,7 +23,7 @@ include tools/equivalence.mk
 include tools/checks.mk
 
 .PHONY: all floorplan place timing power-sources picture doc-picture check-floorplan \
-  check-floorplan-fails early cts route route-check gds views handoff clock-report clock-judge clock-report-fails signoff ci \
+  check-floorplan-fails early cts route route-check gds views corners handoff clock-report clock-judge clock-report-fails signoff ci \
   clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -140,10 +140,22 @@ HANDOFF_FILES := \
   views:$(FLOW_OUT)/views/$(DESIGN).lef:$(DESIGN).lef \
   $(foreach lib,$(VIEW_LIBS),views:$(lib):$(notdir $(lib))) \
   route:$(FLOW_OUT)/final.spef:$(DESIGN)_nominal.spef \
+  corners:$(FLOW_OUT)/final_max.spef:$(DESIGN)_max.spef \
+  corners:$(FLOW_OUT)/final_min.spef:$(DESIGN)_min.spef \
   $(foreach mode,$(MODES),route:$(FLOW_OUT)/final_$(mode).sdc:$(DESIGN)_$(mode).sdc) \
   checkout:flow/pin_order.csv:$(DESIGN)_pin_order.csv
 
-handoff: gds views
+# The kit's extraction rules hold one corner. The sign-off timing takes its maximum RC corner
+# (slow) and its minimum RC corner (fast) as the nominal extraction with every capacitance
+# scaled by 1.12 and 0.88 and the resistance unchanged, and these copies say the same in
+# their capacitance unit.
+$(FLOW_OUT)/final_max.spef $(FLOW_OUT)/final_min.spef: $(FLOW_OUT)/final.spef
+	@grep -qx '\*C_UNIT 1 PF' $< || { echo "$<: no capacitance unit of 1 PF to scale"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(if $(findstring max,$@),1.12,0.88) PF/' $< > $@
+
+corners: $(FLOW_OUT)/final_max.spef $(FLOW_OUT)/final_min.spef
+
+handoff: gds views corners
 	@missing=0; \
 	for entry in $(HANDOFF_FILES); do \
 	  file=$${entry#*:}; file=$${file%:*}; \
@@ -159,13 +171,14 @@ handoff: gds views
 	    echo "# uncommitted changes in the work tree: yes"; \
 	    echo "$$changes" | sed 's/^/#   /'; \
 	  else echo "# uncommitted changes in the work tree: no"; fi; \
-	  echo "# parasitics: the flow extracts the nominal RC corner only, with the kit's rules and via resistance"; \
+	  echo "# parasitics: nominal extraction with the kit's rules and via resistance, and the maximum and minimum RC corners from it"; \
 	  echo "file,source,sha256"; } > $$manifest.new || exit 1; \
 	for entry in $(HANDOFF_FILES); do \
 	  target=$${entry%%:*}; file=$${entry#*:}; file=$${file%:*}; name=$${entry##*:}; \
 	  case $$target in \
 	    checkout) source="$$file in the checkout" ;; \
 	    route) source="final stage of make route (flow/final.tcl)" ;; \
+	    corners) source="final.spef with capacitance scaled by $$(grep -m1 '^\*C_UNIT' $$file | cut -d' ' -f2)" ;; \
 	    *) source="make $$target" ;; \
 	  esac; \
 	  cp "$$file" $(HANDOFF_DIR)/$$name || exit 1; \
