@@ -23,10 +23,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-# slew and load, then setup and hold, on the extracted wires
+# slew and load, then setup and hold, on the extracted wires. Sign-off's slow corner
+# scales every wire capacitance of this extraction by 1.12, so loads are repaired to
+# 15% under their limit.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -cap_margin 15
 repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 join_fences
