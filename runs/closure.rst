@@ -171,10 +171,53 @@ stack. The router's later iterations clear them, and detailed routing ended
 with no violation, no antenna and no unrouted net. The route check fails on
 the count, and it stands in the pending list.
 
+Load capacitance
+----------------
+
+The first whole sign-off run of the layout of d685331 (at commit fc5bd60)
+failed its electrical check at the slow corner, in every mode::
+
+   FAIL  electrical   25 of 28 items passed
+     fail capacitance/high_rate/slow_1p08V_125C: 7 pins over; worst
+       u_line_buffer.u_set1_ram0.rdata[9]$_DFF_P_/Q 324.5 fF (at most 300),
+       rebuffer99737/X 320.2 fF (at most 300)
+
+Six of the seven pins are the line buffer's SRAM read-data registers, whose
+outputs run from the west stacks into the lanes, and the seventh a buffer
+that the ECO had added. The ECO stage repaired loads against the flow's
+extraction, on which all seven were under 300 fF, but sign-off's slow corner
+scales every wire capacitance of the kit's single-corner extraction by 1.12
+(324.5 fF / 1.12 = 289.7 fF). The ECO stage now repairs loads to 15% under
+their limit (commit a355eb0), which leaves 3% for the wires that it routes
+again.
+
+.. list-table:: ECO stage on the routed database of d685331
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - capacitance violations that the ECO sees, 15% margin
+     - 
+     - 20, repaired by 20 buffers in 16 nets and 14 resized cells
+   * - pins over 300 fF with the extraction's capacitance times 1.12, high_rate slow
+     - 7, worst 324.5 fF
+     - 0
+   * - setup, hold on the flow's extraction (ns)
+     - +0.081, +0.065
+     - +0.081, +0.065
+   * - router violations, antenna violations after the ECO
+     - 0, 0
+     - 0, 0
+
+The load check at 1.12 times the extraction was an OpenROAD session on the
+ECO's database, made to judge the change before the whole run, and it listed
+the same seven pins as the sign-off run on the old layout. The whole
+sign-off run of the new layout is the fifth sign-off record.
+
 Open
 ----
 
-- clk_core skew at the slow corner, 0.620 ns against 0.6 ns (2775103).
-- Overflow at the first global route, 38 gcells (2775103).
+- Overflow at the first global route, 4 gcells (route congestion record).
 - The first-route variation of the route and ECO record, which three repeat
   runs of the same stage did not show again, stays listed.

@@ -11,14 +11,18 @@ plan review added the switch hazards (kilrush-prc design review, R5, R6, R9
 and S1 to S3), and the specification limits the tile decision to 8 core
 cycles, with a running CRC that takes a new word every cycle (Tile
 signature). This record gives these results on the RTL, on the synthesized
-netlist and on the routed layout of the third whole sign-off run.
+netlist and on the closing layout, that of commit a355eb0, which the flow
+rebuilds unchanged from every later commit with the same design, constraints
+and layout settings.
 
-The runs were made at commit 96e8e6a with the scripts named under Commands.
-The RTL and constraints at 96e8e6a are those of 0ac07e1, at which the layout
-was built. The testbench has gained two checks since (2309dc9), in runs that
-this record does not use. Layout runs rewrite the build tree while they go
-on, so each netlist, DEF and SPEF was copied out of it with its time before
-use.
+The RTL and synthesized netlist runs were made at commit 96e8e6a and the
+routed runs at commit 1a9d86c, whose flow is that of a355eb0, with the
+scripts named under Commands. The
+RTL has not changed since the freeze (bc24678), so the synthesized netlist is
+the same file in both. The testbench has gained two checks since (2309dc9),
+in runs that this record does not use. Layout runs rewrite the build tree
+while they go on, so each netlist, DEF and SPEF was copied out of it with its
+time before use.
 
 .. list-table:: Designs under test
    :header-rows: 1
@@ -36,13 +40,13 @@ use.
      - 2026-12-22 17:35:44
      - 1f7dfde2cb76
    * - Routed netlist
-     - final stage of ``make signoff`` at 0ac07e1 (Third whole sign-off run), ``build/flow/final.v``
-     - 2026-12-22 17:45:45
-     - f34c632460a3
+     - final stage of the flow at a355eb0 from an empty flow folder, ``build/flow/final.v``
+     - 2026-12-23 09:40:34
+     - 6be16417427b
    * - Routed DEF and SPEF
      - the same final stage, ``final.def`` and ``final.spef``
-     - 17:45:44 and 17:45:53
-     - 0fb526b524b4, 15369b77bd8e
+     - 09:40:31, 09:40:44
+     - f655a93a21de, 067b1a2576e5
 
 Rate switching in simulation
 ----------------------------
@@ -122,8 +126,8 @@ clk_osc at most 4.90 clk_osc cycles after the last clk_vid edge, since the
 detector first waits for two quiet clk_osc cycles. No limit is set on that
 time and the run does not judge it.
 
-Each hazard check was seen to fail on a copy of the routed netlist with the
-fix for that hazard taken out by hand (``make -f tools/sim.mk
+Each hazard check was seen to fail on a copy of the routed netlist of the
+closing layout with the fix for that hazard taken out by hand (``make -f tools/sim.mk
 switch-sim-fails``, faults listed in ``tests/switch/faults.txt``):
 
 .. list-table:: Hand-made faults in the routed netlist
@@ -146,9 +150,10 @@ switch-sim-fails``, faults listed in ``tests/switch/faults.txt``):
      - ``vid_stop``
      - ``BENCH FAIL host_valid and host_ready high at a clk_core_px edge from clk_osc``
 
-The equivalence proof (below) fails on the first of these copies, with
-``clk_core_px``, ``clk_core_rb`` and the SRAM clocks among the points that
-differ.
+The equivalence proof (below) failed on the first of these copies of the
+third run's netlist, with ``clk_core_px``, ``clk_core_rb`` and the SRAM
+clocks among the points that differ. That proof on a faulty copy was not
+repeated on the closing layout.
 
 Pulse width with delays
 -----------------------
@@ -170,10 +175,10 @@ one by one as the mode's clock-to-clock bounds are read. The pulse-width
 sessions therefore read each mode without its path exceptions (14 in
 high_rate, 18 in low_rate), which move no clock edge.
 
-Every register and SRAM clock pin meets its own library limit with more than
-3.4 ns to spare:
+Every register and SRAM clock pin of the closing layout meets its own library
+limit with more than 3.4 ns to spare:
 
-.. list-table:: Pulse width at every register against its library limit
+.. list-table:: Pulse width at every register against its library limit, closing layout
    :header-rows: 1
 
    * - Mode, corner
@@ -182,25 +187,25 @@ Every register and SRAM clock pin meets its own library limit with more than
      - Limit (ns)
      - Slack (ns)
    * - high_rate, slow
-     - ``u_line_buffer.u_set0_ram1.u_macro/A_CLK``, high
-     - 3.888
-     - 0.400
-     - +3.488
+     - clock pin of ``u_line_buffer.u_set1_ram1.rdata[22]``, low
+     - 3.868
+     - 0.402
+     - +3.467
    * - high_rate, fast
-     - ``g_lane[2].u_seam.g_row[25].row_gain[14]/CLK``, low
-     - 4.007
-     - 0.240
-     - +3.767
+     - clock pin of ``u_line_buffer.u_set1_ram1.rdata[22]``, low
+     - 3.927
+     - 0.274
+     - +3.654
    * - low_rate, slow
-     - ``u_clocks.u_vid_reset.stage1_q/CLK``, low
-     - 3.953
-     - 0.416
-     - +3.537
+     - clock pin of ``u_bus_pipe.stage2_q[134]``, low
+     - 3.919
+     - 0.247
+     - +3.673
    * - low_rate, fast
-     - ``u_clocks.u_vid_reset.stage1_q/CLK``, low
-     - 3.978
-     - 0.187
-     - +3.791
+     - clock pin of ``u_bus_pipe.stage2_q[23]``, low
+     - 3.960
+     - 0.092
+     - +3.868
 
 The switch output and the forwarded clocks have no library limit, so their
 widths are given against 4.0 ns. At the two ports they come from OpenROAD's
@@ -209,7 +214,7 @@ the switch output the width is the shorter of the phase between the two
 early edges and the phase between the two late ones. Taken the same way at
 the ports, this agrees with the tool's check within 0.0001 ns.
 
-.. list-table:: clk_core phases with delays in high_rate, in ns, slack against 4.0 ns in brackets
+.. list-table:: clk_core phases with delays in high_rate, closing layout, in ns, slack against 4.0 ns in brackets
    :header-rows: 1
 
    * - Point
@@ -218,38 +223,42 @@ the ports, this agrees with the tool's check within 0.0001 ns.
      - High, fast
      - Low, fast
    * - Switch output (``u_switch.u_out_nand``)
-     - 3.962 (-0.038)
-     - 4.037 (+0.037)
+     - 3.961 (-0.039)
+     - 4.036 (+0.036)
      - 3.987 (-0.013)
-     - 4.011 (+0.011)
+     - 4.012 (+0.012)
    * - ``clk_core_px``
-     - 3.945 (-0.055)
-     - 4.053 (+0.053)
-     - 3.987 (-0.013)
-     - 4.013 (+0.013)
+     - 4.025 (+0.025)
+     - 3.965 (-0.035)
+     - 4.016 (+0.016)
+     - 3.973 (-0.027)
    * - ``clk_core_rb``
-     - 3.979 (-0.021)
-     - 4.020 (+0.020)
-     - 3.998 (-0.002)
-     - 4.001 (+0.001)
-   * - Shortest at a register (an SRAM clock)
-     - 3.888 (-0.112)
+     - 4.061 (+0.061)
+     - 3.924 (-0.076)
+     - 4.031 (+0.031)
+     - 3.958 (-0.042)
+   * - Shortest at a register
      - 
-     - 3.963 (-0.037)
+     - 3.849 (-0.151)
      - 
+     - 3.926 (-0.074)
 
-With delays the high phase of clk_core in high_rate is shorter than 4.0 ns
-everywhere: at the slow corner by 0.038 ns at the switch output, by 0.055 ns
-at ``clk_core_px`` and by 0.112 ns at the SRAM clocks. Finding R5 foresaw
-a loss of 0.03 to 0.13 ns in one phase from the difference between rise and
-fall delays. Here it is the high phase, because falling edges arrive sooner
-than rising ones, and the matched NAND pairs hold the loss at the switch
-output to 0.038 ns. The specification judges the 4 ns limit without delays (Clocking, Minimum phase),
-so these figures are reported beside the check and do not decide it. The
-4 ns phase is therefore not met with delays, and a timing controller that
-times against ``clk_core_px`` sees a high phase of 3.945 ns at the slow
-corner. In low_rate every phase is at least 11.79 ns. scan_shift was not
-run, because the switch output does not reach clk_core in that mode.
+With delays one phase of clk_core in high_rate is shorter than 4.0 ns at
+every point. The switch output loses 0.039 ns of its high phase at the slow
+corner, because falling edges arrive sooner than rising ones and the matched
+NAND pairs hold the difference to that. Behind the trunk and the port buffers
+the loss moves to the low phase: 0.035 ns at ``clk_core_px``, 0.076 ns at
+``clk_core_rb`` and 0.151 ns at the registers. Finding R5 foresaw a loss of
+0.03 to 0.13 ns in one phase. The specification judges the 4 ns limit without
+delays (Clocking, Minimum phase), so these figures are reported beside the
+check and do not decide it. A timing controller that times against
+``clk_core_px`` sees a low phase of 3.965 ns at the slow corner. In low_rate
+every phase is at least 11.73 ns. scan_shift was not run, because the switch
+output does not reach clk_core in that mode.
+
+On the third run's layout (commit 0ac07e1) the high phase of ``clk_core_px``
+was the short one, 3.945 ns at the slow corner, with 3.888 ns at the SRAM
+clocks and 3.962 ns at the switch output.
 
 Tile decision and CRC loop
 --------------------------
@@ -258,11 +267,12 @@ The front datapath's unit testbench (Tile decision latency) was run again in
 the four-state simulator: 2,867 decisions, the longest 5 cycles from the
 tile's last word at the pins to its region entry being readable, against the
 limit of 8. The latency was not measured on a netlist. It carries to the
-routed netlist through the equivalence proof of that netlist with the RTL
+routed netlist of the closing layout through the equivalence proof of that
+netlist with the RTL
 (``make -f tools/sim.mk switch-equivalence NETLIST=...``, which runs ``make
 equivalence EQUIV_NETLIST=...`` with its files in the switching folder). The
-proof ended equivalent with exit code 0, with ``scan_en`` held at 0 and the
-scan outputs left out. It holds the netlist's outputs and register inputs
+proof on the copy of 09:40:34 ended ``EQUIVALENT (exit 0)``, with ``scan_en``
+held at 0 and the scan outputs left out. It holds the netlist's outputs and register inputs
 equal to the RTL's for corresponding register states, so the netlist passes
 through the same states in the same cycles as the RTL.
 
@@ -271,50 +281,41 @@ that a word enters, so its loop must close in one clk_core period. OpenROAD
 on the copied layout, in high_rate at the slow corner with the whole mode
 constraints and the extracted parasitics, gives:
 
-.. list-table:: CRC loop, high_rate, slow corner
+.. list-table:: CRC loop, high_rate, slow corner, closing layout
    :header-rows: 1
 
    * - Path
      - Worst path
-     - Cells
+     - Cells between the registers
      - Arrival (ns)
      - Required (ns)
      - Slack (ns)
    * - running CRC to running CRC
      - ``u_tile_crc.crc[2]`` to ``u_tile_crc.crc[29]``
-     - 27
-     - 9.247
-     - 10.203
-     - +0.956
+     - 25
+     - 9.486
+     - 9.991
+     - +0.506
    * - tile queue to running CRC
-     - ``u_tile_crc.partial[5]`` to ``u_tile_crc.crc[24]``
-     - 24
-     - 9.008
-     - 10.177
-     - +1.169
+     - ``u_tile_crc.partial[0]`` to ``u_tile_crc.crc[29]``
+     - 22
+     - 8.942
+     - 9.964
+     - +1.022
 
-The loop's data path takes 6.44 ns from the launching clock pin, of which
-0.32 ns is the register's clock to output.
+The loop's data path takes 6.88 ns from the launching clock pin, of which
+0.80 ns is the register's clock to output into six loads. On the third run's
+layout the same loop had +0.956 ns.
 
-The timing checks were seen to fail three times (``make -f tools/sim.mk
-switch-sta-fails``). Without the SPEF every session stops and names the
-missing file. With 1 pF added in the SPEF to the net into ``crc[0]``, the
-loop fails by 6.473 ns. With 5 pF added to the clock leaf of ``crc[0]``, the
-low phase at that leaf's registers fails at the slow corner, 4.396 ns against
-a limit of 6.464 ns that the slower slew raises.
-
-Trial of the freeze outline
----------------------------
-
-A layout of the 2,904 x 1,936 um outline was in the build tree at
-23:31:20 UTC, built from layout settings that no commit holds. It was copied,
-and its switching runs and static timing were run the same way for
-reference. Its switching runs pass with the
-same figures, every register meets its pulse-width limit with at least
-3.52 ns to spare, and the CRC loop has +0.709 ns. The forwarded clocks there
-lose their low phase instead: 3.959 ns at ``clk_core_px`` and 3.930 ns at
-``clk_core_rb`` at the slow corner, and the shortest phase at a register is
-3.841 ns. The closing layout needs these runs again.
+The timing checks were seen to fail three times on the copy of the closing
+layout (``make -f tools/sim.mk switch-sta-fails``). Without the SPEF every
+session stops and names the missing file. With 1 pF added in the SPEF to the
+net into ``crc[0]``, the loop fails by 6.740 ns. With 20 pF added to the
+clock leaf of ``crc[0]``, the low phase at that leaf's registers fails at the
+slow corner, 4.637 ns against a limit of 12.865 ns that the slower slew
+raises, and also at the fast corner and in low_rate. A load of 5 pF, used on
+the third run's layout, did not break the check on the layout of d685331
+(limit 3.24 ns, phase 4.06 ns), so the fault now adds 20 pF.
 
 Not run
 -------
@@ -325,14 +326,16 @@ Not run
 - The decision latency was not measured on a netlist, only carried by the
   equivalence proof.
 - The typical corner, and scan_shift for the pulse widths.
-- The closing layout does not exist yet. ``make -f tools/sim.mk
-  switch-copy`` copies it, and the targets below repeat every step on it.
+- The closing layout's GDS carries metal fill, which the extraction does not
+  see (metal fill record), so the phases and the CRC loop above leave out the
+  fill's coupling.
 
 Commands
 --------
 
 All outputs are in ``/var/cache/kilrush-prc/switch``, outside the build
-tree, and the runs are pinned to CPUs 0 to 5 (``SWITCH_CPUS``).
+tree, and the runs are pinned to CPUs by ``SWITCH_CPUS`` (0 to 5 by default,
+0 to 3 for the closing layout).
 ``tools/sim.mk`` is read with ``make -f``.
 
 .. list-table::
@@ -355,7 +358,7 @@ tree, and the runs are pinned to CPUs 0 to 5 (``SWITCH_CPUS``).
      - 4.5 min
    * - timing checks on faults
      - ``make -f tools/sim.mk switch-sta-fails LAYOUT=...``
-     - 7 min
+     - 16 min on four CPUs
    * - equivalence
      - ``make -f tools/sim.mk switch-equivalence NETLIST=...``
      - 47 s, 5 min on a faulty copy
