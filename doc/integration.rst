@@ -8,7 +8,8 @@ Liberty timing model for each mode at the slow and fast corners, and the pin
 order table. ``make handoff`` builds them all from the checkout and gathers
 them in one folder with a manifest that names each file, its source, its
 checksum and the commit. The block is 2,904 x 1,936 um. The design is not
-signed off (see the README's status).
+signed off: the README's status lists the items that stay open, and the last
+section below says what they mean for the chip.
 
 Views
 =====
@@ -21,13 +22,15 @@ Views
      - Content
    * - layout
      - ``final.gds``
-     - cells, SRAMs and routing merged, no metal fill
+     - cells, SRAMs and routing merged, with metal fill on Metal1 to
+       TopMetal1 (Metal fill, below)
    * - netlist
      - ``final.v``
      - routed netlist without fill cells, scan chains stitched
    * - parasitics
-     - ``final.spef``
-     - extraction with the kit's nominal rules and via resistance
+     - ``final.spef``, ``final_max.spef``, ``final_min.spef``
+     - extraction with the kit's rules and via resistance at the nominal
+       corner, and the maximum and minimum RC corners derived from it
    * - constraints
      - ``final_high_rate.sdc``, ``final_low_rate.sdc``, ``final_scan_shift.sdc``
      - the three modes as the flow timed them
@@ -44,6 +47,13 @@ Views
      - every port's edge, layer, order along the edge and offset from the
        die's lower-left corner, from which the pins are placed
 
+The kit's extraction rules hold one RC corner. The sign-off timing takes the
+maximum RC corner at the slow corner and the minimum RC corner at the fast
+corner as that extraction with every capacitance scaled by 1.12 and 0.88 and
+the resistance unchanged, and the two derived SPEF files say the same in
+their capacitance unit. The extraction sees no metal fill, so the parasitics
+leave out the fill's coupling (Metal fill, below).
+
 Each timing model is written in a session that has only its own corner
 loaded, because a session with both corners gives the fast model the slow
 clock-to-output. The models leave out the ports' driving cell, so that the
@@ -58,28 +68,172 @@ Placement in the chip
 
 The block's pins follow the specification (Floorplan, Pins) and are placed
 from the pin order table, which the floorplan check holds the layout to
-within 0.1 um. The frame-memory
-write bus enters at the middle third of the north edge and leaves at the
-middle third of the south edge in the same bit order, so the neighbours above
-and below line up with it. TopMetal2 is free over the whole block for the
+within 0.1 um. Host pins and ``clk_vid`` are on the north edge, readback pins
+and ``clk_core_rb`` on the south edge, pixels and ``clk_core_px`` on the east
+edge, and the register ring, ``clk_osc``, ``clk_ring``, ``rate_sel``, the
+resets and the scan and test pins on the west edge. The frame-memory write bus enters at the middle
+third of the north edge and leaves at the middle third of the south edge in
+the same bit order, so the neighbours above and below line up with it.
+Pins are on Metal2 and Metal4 on the north and south edges and on Metal3 on
+the east and west. Routing inside the block uses Metal1 to Metal5, the supply
+grid Metal5 and TopMetal1. TopMetal2 is free over the whole block for the
 chip's supply straps and routing.
+
+Supply
+======
 
 The supply connects where the chip's TopMetal2 straps cross the block's
 TopMetal1 straps of the same net. The static drop figures of the run records
-assume a VDD and a VSS strap in every 400 um of height, the first pair
-centred 200 um above the south core edge, which gives five pairs and 240
-feed points for each net over this block. A sparser chip grid raises the
-block's drop and must be checked against the specification's 3% per rail.
+assume a VDD and a VSS strap in every 400 um of height, running east to west,
+the first pair centred 200 um above the south core edge, which gives five
+pairs and 240 feed points for each net over this block (the specification,
+Power). With those feed points the block's own share of the drop, from the
+feed points to the cell pins at the workload's power, is 2.3 mV on VDD (0.19%) and 1.5 mV on
+VSS (0.12%) at 1.2 V in the fifth sign-off run,
+against the specification's 3% per rail. The chip's grid above TopMetal2 adds
+its own drop to this. A sparser chip grid raises the block's share and must
+be checked against the 3%.
 
-Clocks and test
-===============
+Metal fill
+==========
 
-``clk_core_px`` and ``clk_core_rb`` are the block's own clk_core, forwarded
-with the east and south data, and the timing controller and readback logic
-must time against them. Without delays no phase of ``clk_core_px`` is under
-4 ns across a rate switch, but with delays its high phase in high_rate is
-3.945 ns at the slow corner (rate switching record), which the receiver's
-pulse-width limits must allow. In scan shift every root takes ``scan_clk``; the
-chip's test controller drives ``test_mode``, ``scan_en``, the 40
-``scan_in`` pins and reads the 40 ``scan_out`` pins, and holds the three
-resets inactive while it shifts.
+The block's GDS is filled, so that the chip does not have to fill inside it.
+The fill is drawn by the flow after the GDS merge on the kit's filler
+datatype, in the top cell: squares first, then bars in the gaps between wires
+centred between two routing tracks, then 1 um squares, each kept 0.42 to
+0.45 um from the layer's own shapes, 2 um from the die edge, and out of the
+SRAMs on Metal1 to Metal4, which their obstructions cover. TopMetal1 takes 9
+and 5 um squares at 3.2 um spacing. The density figures before and after
+fill are in the metal fill record.
+
+What the chip's fill must add:
+
+- TopMetal2 over the block is the chip's layer. The block draws nothing
+  there, so the chip's straps and its TopMetal2 fill must bring the layer to
+  the kit's 25 to 70%.
+- The global density of Metal2 and Metal3 over the block stays under the
+  kit's 35% after fill (30.2% and 33.0%), because the routing leaves
+  few gaps that take a 1 um fill shape. The global figure is the chip's: fill
+  outside the block must raise it.
+- Some 800 um windows of Metal2 over the seam lanes stay under the kit's
+  25% (23.6 to 24.5%). These windows lie inside the block, and the
+  chip cannot raise them; they are open items of the block.
+
+Clocks
+======
+
+The chip supplies ``clk_vid`` (125 MHz, from the host side), ``clk_osc``
+(the 40 MHz internal oscillator), ``clk_ring`` (20 MHz) and ``scan_clk``.
+clk_core is made inside the block by the clock switch, from clk_vid in
+high-rate mode and from clk_osc in low-rate mode, and leaves the block as
+``clk_core_px`` with the pixel stream on the east edge and as ``clk_core_rb``
+with the readback stream on the south edge.
+
+The timing controller must time the pixel port against ``clk_core_px``, and
+the frame memory the readback port against ``clk_core_rb``. The port budgets
+(kilrush-prc interface, Ports) count from the mean clk_core arrival at the
+block's registers: the block leaves the timing controller 3.6 ns of each
+period on the pixel outputs and takes ``px_ready`` up to 3.6 ns after the
+edge, and the readback port has 3.2 ns each way; the minimum budgets are 0
+ns. The Liberty models give these arcs from the source clock ports, since
+the forwarded clocks are made inside the block.
+
+Without delays no phase of ``clk_core_px`` is under 4 ns across a rate
+switch, which the specification requires (Clocking, Minimum phase). With
+delays on the routed layout (rate switching record), a phase of the forwarded
+clocks in high_rate is a little shorter:
+
+.. list-table:: Shortest phase of the forwarded clocks in high_rate, routed layout, with delays
+   :header-rows: 1
+
+   * - Port
+     - Slow corner
+     - Fast corner
+   * - ``clk_core_px``
+     - low phase 3.965 ns
+     - low phase 3.973 ns
+   * - ``clk_core_rb``
+     - low phase 3.924 ns
+     - low phase 3.958 ns
+
+The receivers' pulse-width limits must allow these. In low_rate every phase
+is at least 11.73 ns.
+
+Rate switch
+===========
+
+The host selects the rate with ``rate_sel`` (1 high rate from clk_vid, 0 low
+rate from clk_osc), an asynchronous input that the block synchronizes. The
+block behaves as the interface specification gives (Timing of the rate
+switch), and the host must follow it:
+
+- Before it lowers ``rate_sel``, the host ends its frame or accepts that the
+  frame in progress is abandoned; ``host_ready`` falls, and the host sends no
+  further word until it rises again after the next switch back.
+- ``clk_core_px`` stops in a low phase and restarts from the new source
+  within four clk_osc cycles of the edge of ``rate_sel``. The timing
+  controller must take a gap of that length in the forwarded clock.
+- After ``rate_sel`` rises, ``host_ready`` rises only once clk_core runs from
+  clk_vid. In low-rate mode the host port accepts no word.
+- ``rb_ready`` may stay high for up to three clk_core edges after the switch
+  to clk_vid; the frame memory follows ``clk_core_rb``, so these are ordinary
+  transfers.
+- If clk_vid stops in either phase, clk_core restarts from clk_osc and
+  ``host_ready`` falls; no host word is taken on a clk_osc edge after the
+  loss.
+
+Resets
+======
+
+``rst_vid_n``, ``rst_core_n`` and ``rst_ring_n`` are asynchronous, active low,
+and each is released inside the block through a two-flop synchronizer on its
+own clock, so the chip needs no reset synchronizer of its own. Each may be
+asserted alone (the specification, Resets):
+
+- ``rst_vid_n`` clears the bus pipe; ``bus_out`` is 0 and follows ``bus_in``
+  again from the fifth clk_vid edge after the release.
+- ``rst_core_n`` stops clk_core in its low phase and clears the core and the
+  region map; ``host_ready``, ``rb_ready`` and ``px_valid`` are 0 during the
+  reset and during the tracker sweep after it. The ring keeps its registers
+  and sends the configuration again.
+- ``rst_ring_n`` sets the registers to their defaults and drops ring bytes;
+  ``ring_out_valid`` is 0. The core keeps its configuration until the ring
+  sends the defaults after the release.
+
+With clk_vid absent at power-up, the loss detector selects clk_osc, so
+clk_core starts in every case.
+
+Scan and test
+=============
+
+Every flop is a scan flop, in 40 chains of at most 761 flops, each on one
+clock tree. With ``test_mode`` high every clock root takes ``scan_clk``
+through a test mux, clk_core included, and each domain's internal reset is
+taken straight from its port, past its synchronizer. The chip's test
+controller drives ``test_mode``, ``scan_en`` and the 40 ``scan_in`` pins,
+reads the 40 ``scan_out`` pins, and holds the three resets inactive while it
+shifts. The scan_shift SDC times the shift at a 40 ns ``scan_clk``, and the
+chains are listed in the flow folder's ``scan_chains.txt``. The SRAMs' BIST
+ports are tied off inside the block and are not reachable from the pins.
+
+Open items
+==========
+
+The items below are open on the released layout. Each is listed with its
+figure in the sign-off configuration's pending list or in the run records.
+
+- The first global route ends with 4 gcells one track over capacity. The
+  router's later iterations clear them, and detailed routing ends with no
+  violation, so the layout is not affected (route congestion record).
+- Metal density: TopMetal2 at 0%, global Metal2 and Metal3 under 35%, and
+  nine 800 um windows of Metal2 over the seam lanes under 25% (Metal fill,
+  above). The chip's fill covers the first two, and the windows stay open.
+- With delays the low phase of ``clk_core_px`` in high_rate is 3.965 ns at
+  the slow corner (Clocks, above). The specification judges the 4 ns limit
+  without delays, where it is met.
+- No netlist was simulated with SDF delays, and the pulse widths were not
+  judged at the typical corner or in scan_shift.
+- The parasitics leave out the metal fill's coupling.
+- The GDS of the release layout failed the kit's 5 nm grid rule on its Metal2
+  and Metal4 fill. The fill is now drawn on the grid, and a GDS filled that
+  way has no fill shape off it, but its rule decks have not been run again.

@@ -140,3 +140,13 @@ reaches the stage that has them.
      - 0
      - see record
      - closure
+   * - signoff-fifth
+     - a355eb0
+     - GDS with fill, whole sign-off run
+     - +0.144
+     - 0.000
+     - +0.104
+     - 4 gcells at first route, 0 after
+     - fill off grid on Metal2 and Metal4, density rows pending; lvs pass
+     - 3.027 mm2
+     - signoff-fifth

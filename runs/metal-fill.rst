@@ -1,0 +1,201 @@
+Metal fill
+==========
+
+The block goes to the chip as its final GDS, so it is filled with the kit's
+fill rules, and the sign-off configuration judges the kit's density rules
+(``[decks] density = true``) from commit fc5bd60 on. The flow merges the GDS
+(``merged.gds``) and ``flow/metal_fill.py`` then draws the fill into
+``final.gds``, on the kit's filler datatype (22) in the top cell.
+
+Method
+------
+
+Fill is drawn window by window over 250 um windows in parallel, each window
+seeing the shapes within 20 um of it so that neighbouring windows agree.
+Every fill shape keeps 2 um from the die edge, 0.42 um (Metal3, Metal5) or
+0.45 um (Metal1, Metal2, Metal4) from the layer's own drawn and pin shapes,
+and 1 um clear of the SRAMs on Metal1 to Metal4, where their obstructions
+cover the macro. Shapes are tried in order, each kept from the ones before
+it by its own spacing:
+
+.. list-table:: Fill shapes, in the order they are placed
+   :header-rows: 1
+
+   * - Layers
+     - Shape (um)
+     - Space (um)
+     - Grid
+   * - Metal1 to Metal5
+     - 3.5 x 3.5
+     - 0.8
+     - from the die corner
+   * - Metal1 to Metal5
+     - 4.0 x 1.0 bars, then 2.0 x 1.0 bars, along the preferred direction
+     - 0.42
+     - centred between two routing tracks, one pass per track of the pitch
+   * - Metal1 to Metal5
+     - 1.0 x 1.0
+     - 0.45
+     - two offsets
+   * - TopMetal1
+     - 9 x 9, then 9 x 5 and 5 x 5
+     - 3.2
+     - from the die corner, then two offsets
+
+The bars go between wires, because a gap of four free routing tracks is just
+wide enough for a 1 um bar at 0.42 um from the wires on both sides. TopMetal2
+is the chip's layer and is not filled.
+
+Result
+------
+
+The kit's density deck (its density-only run of the KLayout rule decks) was
+run on the merged GDS and on the filled GDS of the layout of commit a355eb0,
+the release layout, on one and two CPUs, 38 min each:
+
+.. list-table:: Density over the die, before and after fill, a355eb0
+   :header-rows: 1
+
+   * - Layer
+     - Rule
+     - Before
+     - After
+   * - Activ
+     - 35 to 55%
+     - 37.28%
+     - 37.28%
+   * - GatPoly
+     - at least 15%
+     - 18.99%
+     - 18.99%
+   * - Metal1
+     - 35 to 60%
+     - 35.72%
+     - 39.68%
+   * - Metal2
+     - 35 to 60%
+     - 19.92%
+     - 30.19% (missed)
+   * - Metal3
+     - 35 to 60%
+     - 24.50%
+     - 32.95% (missed)
+   * - Metal4
+     - 35 to 60%
+     - 24.50%
+     - 35.56%
+   * - Metal5
+     - 35 to 60%
+     - 24.74%
+     - 40.01%
+   * - TopMetal1
+     - 25 to 70%
+     - 7.19%
+     - 33.82%
+   * - TopMetal2
+     - 25 to 70%
+     - 0.00%
+     - 0.00% (missed)
+
+::
+
+   merged GDS:  Violated rules are : {'M3Fil.h', 'M5Fil.h', 'M5.j', 'TM1.c', 'M4Fil.h',
+                'M3.j', 'TM2.c', 'M4.j', 'M2.j', 'M2Fil.h'}
+   filled GDS:  Violated rules are : {'M2.j', 'M3.j', 'M2Fil.h', 'TM2.c'}
+
+Before fill the deck flagged 24 Metal2, 17 Metal3, 19 Metal4 and 10 Metal5
+windows of 800 um under 25%; after fill nine Metal2 windows remain, all over
+the seam lanes between x 800 and 2,400 um. Their coverage, drawn and fill
+shapes together, was measured with KLayout's Python module on the same GDS,
+which gives the deck's global figure for Metal2 (30.19%):
+
+.. list-table:: Metal2 windows under 25% after fill, a355eb0
+   :header-rows: 1
+
+   * - Window (lower left, um)
+     - Metal2
+     - Metal3
+   * - 800, 0
+     - 24.40%
+     - 28.25%
+   * - 800, 400
+     - 24.10%
+     - 27.33%
+   * - 800, 800
+     - 23.64%
+     - 26.83%
+   * - 800, 1136
+     - 24.42%
+     - 27.97%
+   * - 1200, 0
+     - 23.96%
+     - 28.53%
+   * - 1200, 400
+     - 23.75%
+     - 29.25%
+   * - 1200, 800
+     - 23.64%
+     - 29.00%
+   * - 1200, 1136
+     - 24.46%
+     - 28.78%
+   * - 1600, 400
+     - 23.78%
+     - 29.56%
+
+The whole sign-off run on this GDS (fifth sign-off record) also failed the
+kit's grid rule on the Metal2 and Metal4 fill: the bars of those vertical
+layers were offset along the wires by a third of a bar pitch, which is not on
+the 5 nm drawing grid, and 40,645 Metal2 and 31,683 Metal4 fill shapes were
+off it. The script now snaps every offset to the grid. A GDS filled with the
+snapped offsets was checked for shapes off the grid with KLayout's Python
+module, and the density figures above were not measured again on it.
+
+Attempts on Metal2 and Metal3
+-----------------------------
+
+The shapes above are the last of several attempts to lift Metal2 and Metal3,
+each measured with the kit's density deck on the filled GDS of the layout of
+commit 2775103 while the fill script was written:
+
+.. list-table:: Attempts on Metal2 and Metal3
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - 3 um squares only, on a grid from the die corner
+     - Metal3 fill covered 3.4% of the die, because most gaps between wires
+       are narrower than 3 um plus twice the spacing
+   * - squares of decreasing size in tiers, 0.45 um from the wires
+     - kept as the order of the final shapes
+   * - the grid shifted by half a pitch in a second pass
+     - Metal2 +0.24 points
+   * - bars along the preferred direction, centred between routing tracks
+     - Metal3 +1.3 points in a lane window, Metal2 no gain
+   * - 1 um squares at 0.42 um from the wires, the smallest the kit allows
+     - kept in the final shapes
+
+Metal2 carries the pin access of every standard cell, short vertical stubs
+with via pads at the cell pins, so its free space over the lanes is cut into
+pieces narrower than 1 um plus twice 0.42 um, which no fill shape of the
+kit's rules fits. Metal3, the horizontal layer above it, is less cut up but
+carries most of the lane wiring.
+
+What stays open
+---------------
+
+Four density rules stay in the sign-off configuration's pending list, each
+with its figure:
+
+- TopMetal2 (``TM2.c``) is the chip's layer. The block draws nothing there,
+  and the chip's supply straps and TopMetal2 fill must bring it to 25 to 70%.
+- Global Metal2 and Metal3 (``M2.j``, ``M3.j``) at 30.19% and 32.95%. The
+  global rule is judged over the chip, whose fill outside the block must
+  raise these layers.
+- Metal2 windows (``M2Fil.h``) at 23.6 to 24.5%. These lie inside the block,
+  and the chip cannot raise them. Closing them needs fewer Metal2 pin-access
+  stubs over the lanes or wider gaps between them, that is a change of the
+  placement density or the routing layers of the lanes, which was not made.
+
+The extraction sees no fill, so the timing figures of the run records leave
+out its coupling.
