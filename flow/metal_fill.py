@@ -54,8 +54,10 @@ def grid(area, window, width, height, step_x, step_y, offset_x, offset_y):
     dbu = layout.dbu
     width, height = int(round(width / dbu)), int(round(height / dbu))
     step_x, step_y = int(round(step_x / dbu)), int(round(step_y / dbu))
-    origin_x = die.left + int(round(offset_x / dbu))
-    origin_y = die.bottom + int(round(offset_y / dbu))
+    # offsets snapped to the kit's 5 nm drawing grid, since a third of a bar pitch is not on it
+    snap = int(round(0.005 / dbu))
+    origin_x = die.left + int(round(offset_x / dbu / snap)) * snap
+    origin_y = die.bottom + int(round(offset_y / dbu / snap)) * snap
     first_x = origin_x + max(0, -(-(window.left - origin_x) // step_x)) * step_x
     first_y = origin_y + max(0, -(-(window.bottom - origin_y) // step_y)) * step_y
     shapes = db.Region()
