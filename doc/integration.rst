@@ -89,7 +89,7 @@ the first pair centred 200 um above the south core edge, which gives five
 pairs and 240 feed points for each net over this block (the specification,
 Power). With those feed points the block's own share of the drop, from the
 feed points to the cell pins at the workload's power, is 2.3 mV on VDD (0.19%) and 1.5 mV on
-VSS (0.12%) at 1.2 V in the fifth sign-off run,
+VSS (0.12%) at 1.2 V in the fifth and sixth sign-off runs,
 against the specification's 3% per rail. The chip's grid above TopMetal2 adds
 its own drop to this. A sparser chip grid raises the block's share and must
 be checked against the 3%.
@@ -234,6 +234,3 @@ figure in the sign-off configuration's pending list or in the run records.
 - No netlist was simulated with SDF delays, and the pulse widths were not
   judged at the typical corner or in scan_shift.
 - The parasitics leave out the metal fill's coupling.
-- The GDS of the release layout failed the kit's 5 nm grid rule on its Metal2
-  and Metal4 fill. The fill is now drawn on the grid, and a GDS filled that
-  way has no fill shape off it, but its rule decks have not been run again.

@@ -150,3 +150,13 @@ reaches the stage that has them.
      - fill off grid on Metal2 and Metal4, density rows pending; lvs pass
      - 3.027 mm2
      - signoff-fifth
+   * - signoff-sixth
+     - 17cf043 (layout of a355eb0)
+     - GDS with fill on the grid, whole sign-off run
+     - +0.144
+     - 0.000
+     - +0.104
+     - 4 gcells at first route, 0 after
+     - density rows pending only; lvs pass
+     - 3.027 mm2
+     - signoff-sixth

@@ -147,9 +147,10 @@ The whole sign-off run on this GDS (fifth sign-off record) also failed the
 kit's grid rule on the Metal2 and Metal4 fill: the bars of those vertical
 layers were offset along the wires by a third of a bar pitch, which is not on
 the 5 nm drawing grid, and 40,645 Metal2 and 31,683 Metal4 fill shapes were
-off it. The script now snaps every offset to the grid. A GDS filled with the
-snapped offsets was checked for shapes off the grid with KLayout's Python
-module, and the density figures above were not measured again on it.
+off it. The script now snaps every offset to the grid (commit e6723ed). The
+sixth whole sign-off run, on the same layout with the snapped fill, passed
+the grid rule on every layer and failed only the four density rules of the
+pending list, with the figures above (sixth sign-off record).
 
 Attempts on Metal2 and Metal3
 -----------------------------
