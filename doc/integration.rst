@@ -99,25 +99,21 @@ Metal fill
 
 The block's GDS is filled, so that the chip does not have to fill inside it.
 The fill is drawn by the flow after the GDS merge on the kit's filler
-datatype, in the top cell: squares first, then bars in the gaps between wires
-centred between two routing tracks, then 1 um squares, each kept 0.42 to
-0.45 um from the layer's own shapes, 2 um from the die edge, and out of the
-SRAMs on Metal1 to Metal4, which their obstructions cover. TopMetal1 takes 9
-and 5 um squares at 3.2 um spacing. The density figures before and after
-fill are in the metal fill record.
+datatype, in the top cell. Metal2 and Metal3 are filled with their free
+space: the area 0.45 um (Metal2) or 0.42 um (Metal3) from the layer's own
+shapes that a 1 um square can sweep, cut into pieces of at most 5 x 5 um
+with 0.42 um between them. Metal1, Metal4 and Metal5 take squares first,
+then bars in the gaps between wires centred between two routing tracks, then
+1 um squares, each kept 0.42 to 0.45 um from the layer's own shapes.
+All fill keeps 2 um from the die edge and stays out of the SRAMs on Metal1
+to Metal4, which their obstructions cover. TopMetal1 takes 9 and 5 um
+squares at 3.2 um spacing. The density figures are in the metal fill record:
+with this fill every layer from Activ to TopMetal1 meets the kit's global and
+800 um window density rules inside the block.
 
-What the chip's fill must add:
-
-- TopMetal2 over the block is the chip's layer. The block draws nothing
-  there, so the chip's straps and its TopMetal2 fill must bring the layer to
-  the kit's 25 to 70%.
-- The global density of Metal2 and Metal3 over the block stays under the
-  kit's 35% after fill (30.2% and 33.0%), because the routing leaves
-  few gaps that take a 1 um fill shape. The global figure is the chip's: fill
-  outside the block must raise it.
-- Some 800 um windows of Metal2 over the seam lanes stay under the kit's
-  25% (23.6 to 24.5%). These windows lie inside the block, and the
-  chip cannot raise them; they are open items of the block.
+What the chip's fill must add: TopMetal2 over the block is the chip's layer.
+The block draws nothing there, so the chip's straps and its TopMetal2 fill
+must bring the layer to the kit's 25 to 70%.
 
 Clocks
 ======
@@ -225,9 +221,9 @@ figure in the sign-off configuration's pending list or in the run records.
 - The first global route ends with 4 gcells one track over capacity. The
   router's later iterations clear them, and detailed routing ends with no
   violation, so the layout is not affected (route congestion record).
-- Metal density: TopMetal2 at 0%, global Metal2 and Metal3 under 35%, and
-  nine 800 um windows of Metal2 over the seam lanes under 25% (Metal fill,
-  above). The chip's fill covers the first two, and the windows stay open.
+- Metal density: TopMetal2 at 0%, which the chip's straps and fill cover
+  (Metal fill, above). The free-space fill of Metal2 and Metal3 meets the
+  kit's density deck; the whole sign-off run's rule decks have not judged it.
 - With delays the low phase of ``clk_core_px`` in high_rate is 3.965 ns at
   the slow corner (Clocks, above). The specification judges the 4 ns limit
   without delays, where it is met.

@@ -30,12 +30,20 @@ SHAPES = {
         (2.0, 1.0, 0.42, "tracks"),
         (1.0, 1.0, 0.45, [(0.0, 0.0), (0.7, 0.7)]),
     ],
+    # Metal2 and Metal3: the free space itself, cut into tiles (see fill_free)
+    "Metal2": "free",
+    "Metal3": "free",
     "TopMetal1": [
         (9.0, 9.0, 3.2, [(0.0, 0.0)]),
         (9.0, 5.0, 3.2, [(0.0, 0.0), (4.0, 4.0)]),
         (5.0, 5.0, 3.2, [(0.0, 0.0), (4.0, 4.0)]),
     ],
 }
+
+# free-space fill: the kit's Metal1 to Metal5 fill is 1 to 5 um wide at 0.42 um spacing
+FREE_WIDTH = 1.0
+FREE_TILE = 5.0
+FREE_GAP = 0.42
 
 EDGE_MARGIN = 2.0
 MACRO_MARGIN = 1.0
@@ -93,6 +101,9 @@ def fill_window(task):
         area -= grow(macros, MACRO_MARGIN)
     area -= grow(shapes, space)
 
+    if SHAPES.get(name) == "free":
+        return name, number, fill_free(area, window)
+
     # each kind of shape is laid out over the reach, so that neighbouring windows agree,
     # and kept from the shapes before it by its own spacing
     fill = db.Region()
@@ -113,7 +124,48 @@ def fill_window(task):
             fill += grid(free, window, *size)
             placed += grid(free, reach, *size)
     boxes = [p.bbox() for p in fill.each()]
-    return name, number, [(box.left, box.bottom, box.right, box.top) for box in boxes]
+    return name, number, [[[(box.left, box.bottom), (box.left, box.top), (box.right, box.top),
+                            (box.right, box.bottom)]] for box in boxes]
+
+
+def opened(region, width):
+    # the part of the region that a square of the given width can sweep: every piece
+    # left is at least that wide
+    half = int(round(width / 2 / layout.dbu))
+    return region.sized(-half, -half, 4).sized(half, half, 4)
+
+
+def fill_free(area, window):
+    # Metal2 and Metal3 are cut up by pin access and lane wiring into gaps of every length
+    # and of widths that fixed shapes on a grid fit poorly. Here the fill is the free space
+    # itself: the area at the fill's spacing from every shape, less what is narrower than
+    # the fill's least width, cut by a grid of tiles (the kit's greatest fill size, with the
+    # fill's spacing between tiles) from the die's corner, each tile owned by the window
+    # that holds its lower left corner. Pieces closer than the spacing inside one tile,
+    # where a narrow neck of the free space was taken out, are left out, both of them.
+    dbu = layout.dbu
+    tile = int(round(FREE_TILE / dbu))
+    step = tile + int(round(FREE_GAP / dbu))
+    gap = int(round(FREE_GAP / dbu))
+    first_x = die.left + max(0, -(-(window.left - die.left) // step)) * step
+    first_y = die.bottom + max(0, -(-(window.bottom - die.bottom) // step)) * step
+    tiles = db.Region()
+    y = first_y
+    while y < window.top:
+        x = first_x
+        while x < window.right:
+            tiles.insert(db.Box(x, y, x + tile, y + tile))
+            x += step
+        y += step
+    pieces = opened(opened(area, FREE_WIDTH) & tiles, FREE_WIDTH)
+    pieces.merged_semantics = True
+    close = pieces.isolated_check(gap).polygons(1) + pieces.notch_check(gap).polygons(1)
+    close += pieces.width_check(int(round(FREE_WIDTH / dbu))).polygons(1)
+    pieces -= pieces.interacting(close)
+    # outlines and holes as points, since the window's result goes back to the parent
+    return [[[(point.x, point.y) for point in polygon.each_point_hull()]]
+            + [[(point.x, point.y) for point in polygon.each_point_hole(hole)] for hole in range(polygon.holes())]
+            for polygon in pieces.each_merged()]
 
 
 def main():
@@ -149,11 +201,14 @@ def main():
     counts = {}
     for name, number, boxes in results:
         target = top.shapes(layout.layer(number, FILLER))
-        for box in boxes:
-            target.insert(db.Box(*box))
+        for hull, *holes in boxes:
+            polygon = db.Polygon([db.Point(x, y) for x, y in hull])
+            for hole in holes:
+                polygon.insert_hole([db.Point(x, y) for x, y in hole])
+            target.insert(polygon)
         counts[name] = counts.get(name, 0) + len(boxes)
     for name, *rest in LAYERS:
-        print(f"metal fill: {name} {counts.get(name, 0)} squares")
+        print(f"metal fill: {name} {counts.get(name, 0)} shapes")
 
     layout.write(output)
     print(f"metal fill: {output}")

@@ -46,6 +46,10 @@ The bars go between wires, because a gap of four free routing tracks is just
 wide enough for a 1 um bar at 0.42 um from the wires on both sides. TopMetal2
 is the chip's layer and is not filled.
 
+Metal2 and Metal3 are now filled by the free space itself
+rather than by fixed shapes (free-space fill below); Metal1, Metal4, Metal5
+and TopMetal1 keep the shapes of the table.
+
 Result
 ------
 
@@ -152,6 +156,109 @@ sixth whole sign-off run, on the same layout with the snapped fill, passed
 the grid rule on every layer and failed only the four density rules of the
 pending list, with the figures above (sixth sign-off record).
 
+Free-space fill on Metal2 and Metal3
+------------------------------------
+
+The attempts below took the free space of Metal2 to be too cut up for any
+fill shape. A measurement of the free space itself on the merged GDS of the
+a355eb0 layout, with KLayout's Python module, showed otherwise: in the
+Metal2 window at (800, 800) um the drawn Metal2 covered 13.6%, the area at
+0.42 um or more from it 38.2%, and the part of that area at least 1 um wide,
+which a fill shape of the kit's least width can sweep, 29.1%; the fixed
+shapes had filled about 10 points of it. The gaps are there, but they come
+in every length and at positions that no fixed grid of shapes meets.
+
+The script now fills Metal2 and Metal3 with the free space
+itself. In each window it takes the area at the layer's spacing from every
+drawn, pin and no-fill shape (0.45 um on Metal2, 0.42 um on Metal3), 2 um from
+the die edge and 1 um from the SRAMs, keeps the part that a 1 um square can
+sweep, cuts it by a grid of 5 um tiles with 0.42 um between them from the
+die's corner (the kit's greatest fill size and the fill's spacing), and keeps
+in each tile the pieces that are still 1 um wide. Where taking out a narrow
+neck leaves two pieces of one tile closer than 0.42 um, or a notch narrower
+than that, both are left out. Every coordinate stays on the 5 nm grid, since
+the drawn shapes, the sizings and the tile grid are on it.
+
+The same a355eb0 layout (merged GDS of the sixth whole run's rebuild, DEF
+f655a93a21de) filled with this script and judged with the kit's density deck
+(density only, one part, 21 min):
+
+.. list-table:: Density over the die with free-space fill on Metal2 and Metal3, a355eb0
+   :header-rows: 1
+
+   * - Layer
+     - Rule
+     - Fixed shapes
+     - Free-space fill
+   * - Metal2
+     - 35 to 60%
+     - 30.19% (missed)
+     - 38.65%
+   * - Metal3
+     - 35 to 60%
+     - 32.95% (missed)
+     - 38.54%
+   * - Metal1, Metal4, Metal5, TopMetal1
+     - as above
+     - 39.68%, 35.56%, 40.01%, 33.82%
+     - 39.68%, 35.57%, 40.01%, 33.82%
+   * - TopMetal2
+     - 25 to 70%
+     - 0.00% (missed)
+     - 0.00% (missed)
+
+::
+
+   filled GDS, free-space fill:  Violated rules are : {'TM2.c'}
+
+No 800 um window of any layer is under 25% any more. The nine Metal2 windows
+over the seam lanes, measured with KLayout's Python module on the same GDS:
+
+.. list-table:: The former Metal2 windows under 25%, a355eb0
+   :header-rows: 1
+
+   * - Window (lower left, um)
+     - Fixed shapes
+     - Free-space fill
+   * - 800, 0
+     - 24.40%
+     - 33.16%
+   * - 800, 400
+     - 24.10%
+     - 34.64%
+   * - 800, 800
+     - 23.64%
+     - 33.89%
+   * - 800, 1136
+     - 24.42%
+     - 33.54%
+   * - 1200, 0
+     - 23.96%
+     - 33.71%
+   * - 1200, 400
+     - 23.75%
+     - 34.73%
+   * - 1200, 800
+     - 23.64%
+     - 34.86%
+   * - 1200, 1136
+     - 24.46%
+     - 34.88%
+   * - 1600, 400
+     - 23.78%
+     - 34.44%
+
+The kit's filler table (``M1Fil`` to ``M5Fil``: largest size 5 um, 0.42 um
+to the layer's drawn shapes) passed on that GDS. The kit's grid and angle tables
+(44 min on three parts) found no fill shape off the 5 nm grid or with an
+acute angle on any layer. They flagged 11,776 Metal1 pin edges off the grid,
+all on the pin rows of the twelve SRAM macros, which come from the kit's
+macro layouts and which the fill does not touch; the whole sign-off run's
+rule decks did not flag them on the fifth run's GDS. The fill's
+least width and its spacing between fill shapes (``M2Fil.a1``, ``M2Fil.b``
+and the same for Metal3) are rules of the kit's full deck, which only the
+whole sign-off run's rule decks run; no such run has judged this fill yet.
+
 Attempts on Metal2 and Metal3
 -----------------------------
 
@@ -185,18 +292,20 @@ carries most of the lane wiring.
 What stays open
 ---------------
 
-Four density rules stay in the sign-off configuration's pending list, each
-with its figure:
+With the free-space fill, one density rule stays in the sign-off
+configuration's pending list:
 
 - TopMetal2 (``TM2.c``) is the chip's layer. The block draws nothing there,
   and the chip's supply straps and TopMetal2 fill must bring it to 25 to 70%.
-- Global Metal2 and Metal3 (``M2.j``, ``M3.j``) at 30.19% and 32.95%. The
-  global rule is judged over the chip, whose fill outside the block must
-  raise these layers.
-- Metal2 windows (``M2Fil.h``) at 23.6 to 24.5%. These lie inside the block,
-  and the chip cannot raise them. Closing them needs fewer Metal2 pin-access
-  stubs over the lanes or wider gaps between them, that is a change of the
-  placement density or the routing layers of the lanes, which was not made.
+
+Global Metal2 and Metal3 (``M2.j``, ``M3.j``) and the Metal2 windows
+(``M2Fil.h``), pending with the fixed shapes, pass the kit's density deck
+with the free-space fill and leave the pending list in the same commit. The
+whole sign-off run has not judged the free-space fill yet: its rule decks
+are the judge of the fill's width and spacing rules, and of the density rules
+as sign-off runs them.
 
 The extraction sees no fill, so the timing figures of the run records leave
-out its coupling.
+out its coupling. The free-space fill runs along Metal2 and Metal3 wires at
+0.45 and 0.42 um for more of their length than the fixed shapes did, so that
+coupling is larger than before and is not in any timing figure.
