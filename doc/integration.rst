@@ -222,8 +222,12 @@ figure in the sign-off configuration's pending list or in the run records.
   router's later iterations clear them, and detailed routing ends with no
   violation, so the layout is not affected (route congestion record).
 - Metal density: TopMetal2 at 0%, which the chip's straps and fill cover
-  (Metal fill, above). The free-space fill of Metal2 and Metal3 meets the
-  kit's density deck; the whole sign-off run's rule decks have not judged it.
+  (Metal fill, above). The GDS of release 1.0 (commit 17cf043) carries the
+  earlier fill of fixed shapes, under which global Metal2 and Metal3 (30.2%
+  and 33.0%) and nine 800 um Metal2 windows over the seam lanes (23.6 to
+  24.5%) stay under the kit's limits. A GDS made from a later commit carries
+  the free-space fill on Metal2 and Metal3, which meets them in the kit's
+  density deck; the whole sign-off run's rule decks have not judged it.
 - With delays the low phase of ``clk_core_px`` in high_rate is 3.965 ns at
   the slow corner (Clocks, above). The specification judges the 4 ns limit
   without delays, where it is met.

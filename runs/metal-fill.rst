@@ -283,11 +283,12 @@ commit 2775103 while the fill script was written:
    * - 1 um squares at 0.42 um from the wires, the smallest the kit allows
      - kept in the final shapes
 
-Metal2 carries the pin access of every standard cell, short vertical stubs
-with via pads at the cell pins, so its free space over the lanes is cut into
-pieces narrower than 1 um plus twice 0.42 um, which no fill shape of the
-kit's rules fits. Metal3, the horizontal layer above it, is less cut up but
-carries most of the lane wiring.
+These attempts were read at the time as showing that Metal2's free space
+over the lanes, cut up by the pin access of every standard cell (short
+vertical stubs with via pads at the cell pins), was too narrow for any fill
+shape of the kit's rules. The measurement of the free space in the section
+above shows that this held only for fixed shapes on a grid: about 29% of a
+lane window is free space at least 1 um wide.
 
 What stays open
 ---------------
