@@ -141,3 +141,47 @@ met every target, and there was no router violation and no unrouted net.
 The floorplan check passed on this layout (placed utilization 65.3%, lane
 fences at 74.7%, 76.4% and 74.6%). The reset and scan simulations and the
 sign-off checks were not run on it.
+
+The release layout
+------------------
+
+The release layout (sixth sign-off record, commit 17cf043, the layout of
+a355eb0) reproduces the 4 gcells of the table above, each one track over
+its adjusted capacity and with free tracks left under it, as the router's
+first report (``route/congestion_first.rpt`` in the flow folder) gives them:
+
+.. list-table:: First global route of the release layout, gcells over capacity
+   :header-rows: 1
+
+   * - Gcell (lower left, um)
+     - Direction
+     - Capacity, usage
+     - Nets across it, of them clk_core branch nets
+     - Where
+   * - 1,764.0, 1,036.8
+     - horizontal
+     - 19, 20
+     - 20, 9
+     - seam lane 1, among the branch trees of its row gates
+   * - 2,124.0, 1,202.4
+     - horizontal
+     - 24, 25
+     - 25, 2
+     - under the north-east stack's last macro, its read data
+   * - 2,037.6, 381.6
+     - vertical
+     - 16, 17
+     - 17, 14
+     - west of the south-east stack, branch trees of the lane 2 row gates
+   * - 2,095.2, 381.6
+     - vertical
+     - 16, 17
+     - 17, 1
+     - beside the south-east stack's west edge, output buffer wiring
+
+Clock branch nets, the trees below the clock gates that the clock tree
+stage builds itself, make up most of the nets in two of the four gcells.
+Routing them elsewhere or shortening them changes the tree that the clock
+report holds to 0.6 ns of skew (0.572 ns in low_rate at the slow corner), so
+no further attempt was made on this layout; the overflow stays on the
+pending list with this figure.
