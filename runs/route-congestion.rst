@@ -146,7 +146,7 @@ The release layout
 ------------------
 
 The release layout (sixth sign-off record, commit 17cf043, the layout of
-a355eb0) reproduces the 4 gcells of the table above, each one track over
+a355eb0) has 4 gcells over capacity, as the last table above has, each one track over
 its adjusted capacity and with free tracks left under it, as the router's
 first report (``route/congestion_first.rpt`` in the flow folder) gives them:
 
