@@ -182,6 +182,71 @@ first report (``route/congestion_first.rpt`` in the flow folder) gives them:
 Clock branch nets, the trees below the clock gates that the clock tree
 stage builds itself, make up most of the nets in two of the four gcells.
 Routing them elsewhere or shortening them changes the tree that the clock
-report holds to 0.6 ns of skew (0.572 ns in low_rate at the slow corner), so
-no further attempt was made on this layout; the overflow stays on the
-pending list with this figure.
+report holds to 0.6 ns of skew (0.572 ns in low_rate at the slow corner).
+
+Three attempts on the release layout
+------------------------------------
+
+Each attempt below changed one thing in the flow of commit f1e5908 (the
+release layout's flow) and ran it from the changed stage on 8 threads: the first with the global
+route's count alone, the other two to the routed layout with the project's
+clock report. None of the three was committed to the flow.
+
+The cause in seam lane 1, read from the placed tree of the release layout
+(the cells in x 1,700 to 1,840 um, y 1,000 to 1,150 um after the tree): 25
+row gates of lane 1, 22 branch buffers beside their gates and 67
+first-level buffers of the rows' trees, 89 ``sg13g2_buf_16`` in all (4,037 um2),
+beside 198 registers (12,574 um2) and 416 logic cells (3,678 um2), in
+21,000 um2. A row's registers spread over the whole lane, about 1,750 um
+wide, so every row gate, placed at the centre of its registers, lands in the
+same column, and the first-level nets of every row leave that column
+sideways to buffers up to 900 um away (``clk_core_branch_172``: six loads
+from x 1,016 to 2,762 um). The vertical gcell west of the south-east stack
+is crossed by 14 leaf nets of lane 2 rows, each a column of five registers
+up to 360 um tall in the 20 um beside the stack.
+
+.. list-table:: Attempts on the flow of f1e5908, first global route and clock report
+   :header-rows: 1
+
+   * - Attempt
+     - Why
+     - Gcells over capacity
+     - clk_core skew, slow, high_rate and low_rate (ns)
+   * - release layout
+     - 
+     - 4 (lane 1 centre 1, north-east stack 1, south-east stack 2)
+     - 0.563, 0.572
+   * - global placement with ``-routability_driven``
+     - the placer swells cells where its own routes are crowded
+     - 6 (x 1,735 um, 4 gcells from y 864 to 1,087 um; north-east stack 1; west floor 1, 2 over)
+     - not measured
+   * - tree buffers ``sg13g2_buf_8`` in place of ``sg13g2_buf_16``
+     - halves the area of the tree cells that fill the lane centre
+     - 7 (x 1,735 and 1,764 um, 6 gcells from y 900 to 1,138 um; south-east stack 1)
+     - 0.626, 0.634 (fail)
+   * - branch buffers padded by 4 sites on each side in the tree's last
+       legalization
+     - pushes the branch buffers out of the lane centre, so that their wires
+       leave it on more tracks
+     - 3 (x 1,793 um at y 792 and 835 um; x 684 um, y 1,181 um)
+     - 0.615, 0.618 (fail)
+
+Smaller buffers left the lane centre as crowded as before and moved its
+overflow into more gcells of the same column, which shows that the wires
+leaving the column, not the cells' area, are the cause. Padding moved the
+crowding out of the column, but the branch buffers then stood further from
+their gates and the gated registers arrived later (latest 2.829 ns against
+2.741), past the skew limit. The place and route tool's own tree
+repair (``repair_clock_tree -max_skew 0.45`` on the padded layout's
+routed database) undid its only round, because it made the clk_vid skew
+worse, and left clk_core at 0.608 ns by its own measure. Both routed
+attempts ended with no unrouted net; their router violation counts were
+not kept.
+
+The attempt that would take the cause away is a clone of each row gate per
+cluster of its registers, so that no gate stands
+at the lane centre and no first-level net crosses the lane. It changes the
+netlist after synthesis, so the equivalence of the final netlist, the scan
+check and the sign-off's structure checks have to accept the clones; it
+was not tried. The overflow stays on the pending list with the release
+layout's figure of 4 gcells.
