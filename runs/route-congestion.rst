@@ -184,13 +184,14 @@ stage builds itself, make up most of the nets in two of the four gcells.
 Routing them elsewhere or shortening them changes the tree that the clock
 report holds to 0.6 ns of skew (0.572 ns in low_rate at the slow corner).
 
-Three attempts on the release layout
-------------------------------------
+Four attempts on the release layout
+-----------------------------------
 
 Each attempt below changed one thing in the flow of commit f1e5908 (the
-release layout's flow) and ran it from the changed stage on 8 threads: the first with the global
-route's count alone, the other two to the routed layout with the project's
-clock report. None of the three was committed to the flow.
+release layout's flow) and ran it from the changed stage on 8 threads: the
+first to the global route's count alone, the other three to the routed
+layout and the project's clock report. None of them was committed to the
+flow.
 
 The cause in seam lane 1, read from the placed tree of the release layout
 (the cells in x 1,700 to 1,840 um, y 1,000 to 1,150 um after the tree): 25
@@ -230,23 +231,39 @@ up to 360 um tall in the 20 um beside the stack.
        leave it on more tracks
      - 3 (x 1,793 um at y 792 and 835 um; x 684 um, y 1,181 um)
      - 0.615, 0.618 (fail)
+   * - each clock gate whose registers spread over more than 500 um cloned,
+       one clone per 500 um, each clone with the gate's inputs, clocking one
+       group of the registers from its centre
+     - takes the row gates out of the lane centre and the first-level nets
+       off the width of the lane
+     - 8 (west floor 2, one 3 over; west stack corner at x 684 um 2; north-east
+       stack corner 2; south-east stack 2)
+     - 0.806, 0.809 (fail)
 
 Smaller buffers left the lane centre as crowded as before and moved its
 overflow into more gcells of the same column, which shows that the wires
 leaving the column, not the cells' area, are the cause. Padding moved the
-crowding out of the column, but the branch buffers then stood further from
-their gates and the gated registers arrived later (latest 2.829 ns against
-2.741), past the skew limit. The place and route tool's own tree
+crowding out of the column, but the gated registers arrived later (latest
+2.829 ns against 2.741), past the skew limit; the padding's 1,259 cells
+that could not get their room were not traced. The place and route tool's own tree
 repair (``repair_clock_tree -max_skew 0.45`` on the padded layout's
 routed database) undid its only round, because it made the clk_vid skew
-worse, and left clk_core at 0.608 ns by its own measure. Both routed
+worse, and left clk_core at 0.608 ns by its own measure. The routed
 attempts ended with no unrouted net; their router violation counts were
 not kept.
 
-The attempt that would take the cause away is a clone of each row gate per
-cluster of its registers, so that no gate stands
-at the lane centre and no first-level net crosses the lane. It changes the
-netlist after synthesis, so the equivalence of the final netlist, the scan
-check and the sign-off's structure checks have to accept the clones; it
-was not tried. The overflow stays on the pending list with the release
+Clones of the clock gates took the cause away: 456 clones were added to
+768 gates, no gcell of the lane centres was over capacity, and the overflow
+went back to the stack corners and the west floor that the keep-outs of the
+first fix had cleared, with the placement that the clones changed. The
+clk_core tree then missed its skew by 0.2 ns: the gated registers arrived
+up to 2.971 ns (insertion limit 3.0), 0.23 ns later than on the release
+layout, while the earliest stayed at 2.166 ns. The gate taps rose from 15
+(35 to 64 gates each) to 22 (50 to 62 each), so that each quadrant root
+drives more taps, and the clones stand spread over the lanes, so that the
+gate trees are wider; which of the two took the 0.23 ns was not traced. A
+tree that takes the clones would need its gate taps built anew for the
+larger count, and the keep-outs re-drawn for the new placement; the
+equivalence of the final netlist and sign-off's structure checks were not
+run on the clones. The overflow stays on the pending list with the release
 layout's figure of 4 gcells.
