@@ -259,11 +259,15 @@ first fix had cleared, with the placement that the clones changed. The
 clk_core tree then missed its skew by 0.2 ns: the gated registers arrived
 up to 2.971 ns (insertion limit 3.0), 0.23 ns later than on the release
 layout, while the earliest stayed at 2.166 ns. The gate taps rose from 15
-(35 to 64 gates each) to 22 (50 to 62 each), so that each quadrant root
-drives more taps, and the clones stand spread over the lanes, so that the
-gate trees are wider; which of the two took the 0.23 ns was not traced. A
-tree that takes the clones would need its gate taps built anew for the
-larger count, and the keep-outs re-drawn for the new placement; the
+(35 to 64 gates each) to 22 (50 to 62 each), and since the clones stand
+over the whole width of the lanes, the quadrant roots beside the switch
+reached taps up to x 2,500 um, where the release layout's reached
+x 1,961 um at most. Traced at the slow corner in high_rate, the latest
+register's way lost 0.32 ns on the wire from its quadrant root to its gate
+tap (0.08 ns on the release layout's latest way), and gate, branch and
+leaf stages took about what they took before. A tree that takes the clones
+would need the gate taps fed like the register taps, by a balanced trunk
+over the core, and the keep-outs re-drawn for the new placement; the
 equivalence of the final netlist and sign-off's structure checks were not
 run on the clones. The overflow stays on the pending list with the release
 layout's figure of 4 gcells.
