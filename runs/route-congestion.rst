@@ -264,8 +264,9 @@ over the whole width of the lanes, the quadrant roots beside the switch
 reached taps up to x 2,500 um, where the release layout's reached
 x 1,961 um at most. Traced at the slow corner in high_rate, the latest
 register's way lost 0.32 ns on the wire from its quadrant root to its gate
-tap (0.08 ns on the release layout's latest way), and gate, branch and
-leaf stages took about what they took before. A tree that takes the clones
+tap (0.08 ns on the release layout's latest way) and 0.11 ns more in the
+tap buffer behind that wire's slew, while the stages below it took within
+0.07 ns of what they took before. A tree that takes the clones
 would need the gate taps fed like the register taps, by a balanced trunk
 over the core, and the keep-outs re-drawn for the new placement; the
 equivalence of the final netlist and sign-off's structure checks were not
