@@ -266,7 +266,11 @@ x 1,961 um at most. Traced at the slow corner in high_rate, the latest
 register's way lost 0.32 ns on the wire from its quadrant root to its gate
 tap (0.08 ns on the release layout's latest way) and 0.11 ns more in the
 tap buffer behind that wire's slew, while the stages below it took within
-0.07 ns of what they took before. A tree that takes the clones
+0.07 ns of what they took before. With the clones and one buffer beside
+the switch feeding each gate tap on its own wire, the latest register came
+at 2.850 ns and the skew at 0.638 and 0.639 ns, still over the limit, and
+the first route had 14 gcells over capacity: 4 in a column at x 1,850 um
+and 10 at the stack corners and on the west floor. A tree that takes the clones
 would need the gate taps fed like the register taps, by a balanced trunk
 over the core, and the keep-outs re-drawn for the new placement; the
 equivalence of the final netlist and sign-off's structure checks were not
