@@ -184,12 +184,12 @@ stage builds itself, make up most of the nets in two of the four gcells.
 Routing them elsewhere or shortening them changes the tree that the clock
 report holds to 0.6 ns of skew (0.572 ns in low_rate at the slow corner).
 
-Four attempts on the release layout
+Five attempts on the release layout
 -----------------------------------
 
 Each attempt below changed one thing in the flow of commit f1e5908 (the
 release layout's flow) and ran it from the changed stage on 8 threads: the
-first to the global route's count alone, the other three to the routed
+first to the global route's count alone, the others to the routed
 layout and the project's clock report. None of them was committed to the
 flow.
 
@@ -231,6 +231,13 @@ up to 360 um tall in the 20 um beside the stack.
        leave it on more tracks
      - 3 (x 1,793 um at y 792 and 835 um; x 684 um, y 1,181 um)
      - 0.615, 0.618 (fail)
+   * - each gate whose registers spread over more than 1,000 um in x placed
+       at their centre moved by -150 to +150 um in 50 um steps, in turn
+     - spreads a lane's row gates, and the first-level nets leaving them,
+       over 300 um in place of one column
+     - 5 (north-east stack's read-data edge 2; west stack corner at x 684 um
+       1; south-east stack 1; west floor 1)
+     - 0.586, 0.590
    * - each clock gate whose registers spread over more than 500 um cloned,
        one clone per 500 um, each clone with the gate's inputs, clocking one
        group of the registers from its centre
@@ -239,6 +246,17 @@ up to 360 um tall in the 20 um beside the stack.
      - 8 (west floor 2, one 3 over; west stack corner at x 684 um 2; north-east
        stack corner 2; south-east stack 2)
      - 0.806, 0.809 (fail)
+
+Staggering the row gates cleared the lane centres and kept the clk_core
+tree within its limits (insertion 2.811 ns), but the first route then
+crossed capacity at five gcells along the macros' pin edges: the read data
+of the third signature SRAM (``u_sig_ram2.rdata``) at the north-east stack,
+of the line-buffer SRAMs at the west stack's corner and on the west floor,
+and eight clk_core leaf nets beside the south-east stack. Each of the five
+attempts moved gcells one track over from one place to another, rather
+than clearing them; the gcells along the macros' pin edges, where the
+registers of the SRAM data stand beside the pins, come back in every
+placement.
 
 Smaller buffers left the lane centre as crowded as before and moved its
 overflow into more gcells of the same column, which shows that the wires
