@@ -252,11 +252,10 @@ tree within its limits (insertion 2.811 ns), but the first route then
 crossed capacity at five gcells along the macros' pin edges: the read data
 of the third signature SRAM (``u_sig_ram2.rdata``) at the north-east stack,
 of the line-buffer SRAMs at the west stack's corner and on the west floor,
-and eight clk_core leaf nets beside the south-east stack. Each of the five
-attempts moved gcells one track over from one place to another, rather
-than clearing them; the gcells along the macros' pin edges, where the
-registers of the SRAM data stand beside the pins, come back in every
-placement.
+and eight clk_core leaf nets beside the south-east stack. None of the five
+attempts cleared the overflow: each moved it from one place to another,
+and every one of them left at least one gcell along a macro's pin edge,
+where the registers of the SRAM data stand beside the pins.
 
 Smaller buffers left the lane centre as crowded as before and moved its
 overflow into more gcells of the same column, which shows that the wires
