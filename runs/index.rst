@@ -160,3 +160,13 @@ reaches the stage that has them.
      - density rows pending only; lvs pass
      - 3.027 mm2
      - signoff-sixth
+   * - signoff-seventh
+     - f1e5908 (layout of a355eb0)
+     - GDS with the free-space fill, whole sign-off run
+     - +0.144
+     - 0.000
+     - +0.104
+     - 4 gcells at first route, 0 after
+     - TopMetal2 density pending only; lvs pass
+     - 3.027 mm2
+     - signoff-seventh
