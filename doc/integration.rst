@@ -89,7 +89,7 @@ the first pair centred 200 um above the south core edge, which gives five
 pairs and 240 feed points for each net over this block (the specification,
 Power). With those feed points the block's own share of the drop, from the
 feed points to the cell pins at the workload's power, is 2.3 mV on VDD (0.19%) and 1.5 mV on
-VSS (0.12%) at 1.2 V in the fifth and sixth sign-off runs,
+VSS (0.12%) at 1.2 V in the fifth to seventh sign-off runs,
 against the specification's 3% per rail. The chip's grid above TopMetal2 adds
 its own drop to this. A sparser chip grid raises the block's share and must
 be checked against the 3%.
@@ -109,7 +109,10 @@ All fill keeps 2 um from the die edge and stays out of the SRAMs on Metal1
 to Metal4, which their obstructions cover. TopMetal1 takes 9 and 5 um
 squares at 3.2 um spacing. The density figures are in the metal fill record:
 with this fill every layer from Activ to TopMetal1 meets the kit's global and
-800 um window density rules inside the block.
+800 um window density rules inside the block, and the whole sign-off run at
+commit f1e5908 (seventh sign-off record) passed every rule of the kit's deck
+on it, the fill's width, spacing and density rules among them, except
+TopMetal2's global density.
 
 What the chip's fill must add: TopMetal2 over the block is the chip's layer.
 The block draws nothing there, so the chip's straps and its TopMetal2 fill
@@ -220,14 +223,12 @@ figure in the sign-off configuration's pending list or in the run records.
 
 - The first global route ends with 4 gcells one track over capacity. The
   router's later iterations clear them, and detailed routing ends with no
-  violation, so the layout is not affected (route congestion record).
+  violation, so the layout is not affected. Five attempts on the flow moved
+  the overflow but did not clear it (route congestion record).
 - Metal density: TopMetal2 at 0%, which the chip's straps and fill cover
-  (Metal fill, above). The GDS of release 1.0 (commit 17cf043) carries the
-  earlier fill of fixed shapes, under which global Metal2 and Metal3 (30.2%
-  and 33.0%) and nine 800 um Metal2 windows over the seam lanes (23.6 to
-  24.5%) stay under the kit's limits. A GDS made from a later commit carries
-  the free-space fill on Metal2 and Metal3, which meets them in the kit's
-  density deck; the whole sign-off run's rule decks have not judged it.
+  (Metal fill, above). Every other density rule passes on the GDS of
+  release 1.0 (commit f1e5908), which carries the free-space fill on Metal2
+  and Metal3.
 - With delays the low phase of ``clk_core_px`` in high_rate is 3.965 ns at
   the slow corner (Clocks, above). The specification judges the 4 ns limit
   without delays, where it is met.

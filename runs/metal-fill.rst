@@ -257,7 +257,11 @@ macro layouts and which the fill does not touch; the whole sign-off run's
 rule decks did not flag them on the fifth run's GDS. The fill's
 least width and its spacing between fill shapes (``M2Fil.a1``, ``M2Fil.b``
 and the same for Metal3) are rules of the kit's full deck, which only the
-whole sign-off run's rule decks run; no such run has judged this fill yet.
+whole sign-off run's rule decks run. The seventh whole sign-off run (commit
+f1e5908, seventh sign-off record) judged this fill on the same layout: its
+rule decks passed every rule but TopMetal2's global density, with 0 errors
+on ``M2Fil.a1``, ``M2Fil.b``, ``M2Fil.d``, ``M3Fil.a1``, ``M3Fil.b`` and
+``M3Fil.d``, and passed ``M2.j``, ``M3.j`` and ``M2Fil.h``.
 
 Attempts on Metal2 and Metal3
 -----------------------------
@@ -302,9 +306,8 @@ configuration's pending list:
 Global Metal2 and Metal3 (``M2.j``, ``M3.j``) and the Metal2 windows
 (``M2Fil.h``), pending with the fixed shapes, pass the kit's density deck
 with the free-space fill and leave the pending list in the same commit. The
-whole sign-off run has not judged the free-space fill yet: its rule decks
-are the judge of the fill's width and spacing rules, and of the density rules
-as sign-off runs them.
+seventh whole sign-off run confirmed them, and the fill's width and spacing
+rules, in its rule decks (seventh sign-off record).
 
 The extraction sees no fill, so the timing figures of the run records leave
 out its coupling. The free-space fill runs along Metal2 and Metal3 wires at
