@@ -261,7 +261,10 @@ whole sign-off run's rule decks run. The seventh whole sign-off run (commit
 f1e5908, seventh sign-off record) judged this fill on the same layout: its
 rule decks passed every rule but TopMetal2's global density, with 0 errors
 on ``M2Fil.a1``, ``M2Fil.b``, ``M2Fil.d``, ``M3Fil.a1``, ``M3Fil.b`` and
-``M3Fil.d``, and passed ``M2.j``, ``M3.j`` and ``M2Fil.h``.
+``M3Fil.d``, and passed ``M2.j``, ``M3.j`` and ``M2Fil.h``. The kit's density deck on
+that run's GDS (sha256 e6fd24b49f72; density only, one part, 13 min) gave
+the figures of the table above to the second decimal and violated only
+``TM2.c``.
 
 Attempts on Metal2 and Metal3
 -----------------------------

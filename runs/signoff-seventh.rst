@@ -74,9 +74,11 @@ shift simulation through all 40 chains, the tile signature's unit
 testbench and the equivalence of the final netlist with the RTL
 (``EQUIVALENT``, scan_en held at 0, the 12 SRAMs compared at their pins).
 
-The kit's density deck on the same GDS (``run_drc.py --density_only``),
-run after the whole run, gives the figures of the metal fill record's
-free-space fill section (see there).
+The kit's density deck on the same GDS (``run_drc.py --density_only``, one
+part, 13 min), run after the whole run, violated only ``TM2.c`` and gave
+the global densities of the metal fill record's free-space fill section:
+Metal2 38.65%, Metal3 38.54%, Metal4 35.57%, Metal5 40.01%, TopMetal1
+33.82%, TopMetal2 0%.
 
 Sign-off's notes of this run that bear on what is judged: the rule decks
 treat the kit's SRAMs as black boxes and do not check inside them; LVS
