@@ -223,7 +223,7 @@ figure in the sign-off configuration's pending list or in the run records.
 
 - The first global route ends with 4 gcells one track over capacity. The
   router's later iterations clear them, and detailed routing ends with no
-  violation, so the layout is not affected. Five attempts on the flow moved
+  violation, so the layout is not affected. The attempts on the flow moved
   the overflow but did not clear it (route congestion record).
 - Metal density: TopMetal2 at 0%, which the chip's straps and fill cover
   (Metal fill, above). Every other density rule passes on the GDS of

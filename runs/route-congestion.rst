@@ -184,8 +184,8 @@ stage builds itself, make up most of the nets in two of the four gcells.
 Routing them elsewhere or shortening them changes the tree that the clock
 report holds to 0.6 ns of skew (0.572 ns in low_rate at the slow corner).
 
-Five attempts on the release layout
------------------------------------
+Attempts on the release layout's flow
+-------------------------------------
 
 Each attempt below changed one thing in the flow of commit f1e5908 (the
 release layout's flow) and ran it from the changed stage on 8 threads: the
@@ -253,7 +253,7 @@ crossed capacity at five gcells along the macros' pin edges: the read data
 of the third signature SRAM (``u_sig_ram2.rdata``) at the north-east stack,
 of the line-buffer SRAMs at the west stack's corner and on the west floor,
 and eight clk_core leaf nets beside the south-east stack. None of the five
-attempts cleared the overflow: each moved it from one place to another,
+attempts in the table cleared the overflow: each moved it from one place to another,
 and every one of them left at least one gcell along a macro's pin edge,
 where the registers of the SRAM data stand beside the pins.
 
