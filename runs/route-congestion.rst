@@ -187,8 +187,8 @@ report holds to 0.6 ns of skew (0.572 ns in low_rate at the slow corner).
 Attempts on the release layout's flow
 -------------------------------------
 
-Each attempt below changed one thing in the flow of commit f1e5908 (the
-release layout's flow) and ran it from the changed stage on 8 threads: the
+Each attempt below started from the flow of commit f1e5908 (the release
+layout's flow) and ran from the changed stage on 8 threads: the
 first to the global route's count alone, the others to the routed
 layout and the project's clock report. None of them was committed to the
 flow.
@@ -247,36 +247,6 @@ up to 360 um tall in the 20 um beside the stack.
        stack corner 2; south-east stack 2)
      - 0.806, 0.809 (fail)
 
-Staggering the row gates cleared the lane centres and kept the clk_core
-tree within its limits (insertion 2.811 ns), but the first route then
-crossed capacity at five gcells along the macros' pin edges: the read data
-of the third signature SRAM (``u_sig_ram2.rdata``) at the north-east stack,
-of the line-buffer SRAMs at the west stack's corner and on the west floor,
-and eight clk_core leaf nets beside the south-east stack. None of the five
-attempts in the table cleared the overflow: each moved it from one place to another,
-and every one of them left at least one gcell along a macro's pin edge,
-where the registers of the SRAM data stand beside the pins.
-
-The staggered gates were then taken with a keep-out at the north-east
-stack's last macro that mirrors the north-west one (the corner of the floor
-at its west end, x 2,086 to 2,189 um and y 1,145 to 1,225 um, and the strip
-beside it up to the macro's top), since the channels of the east stacks open
-only to the west. The first route then had a single gcell over capacity, the
-one that the first fix left on the west floor (x 792 um, y 698 um, vertical,
-capacity 14, usage 15), but the clk_core skew came to 0.625 and 0.624 ns
-(insertion 2.825 ns). With the gates staggered over 200 um in place of 300,
-the same single gcell remained and the skew came to 0.677 and 0.675 ns.
-Traced at the slow corner, the latest register of the 300 um run lost
-0.216 ns on its row's first-level net, from the branch buffer beside the
-gate to the farthest of the row's first-level buffers (0.11 ns on the
-release layout's latest way). The skew of the clk_core tree moves by several
-hundredths of a nanosecond with any change of placement, in either
-direction, and the release layout's 0.572 ns is not a margin that a
-placement change keeps; the flow has no step that balances the routed
-tree. Closing the overflow therefore waits on a tree whose skew holds over
-placement changes: first-level nets of equal length across a row, or a
-balancing step on the routed tree.
-
 Smaller buffers left the lane centre as crowded as before and moved its
 overflow into more gcells of the same column, which shows that the wires
 leaving the column, not the cells' area, are the cause. Padding moved the
@@ -311,5 +281,37 @@ and 10 at the stack corners and on the west floor. A tree that takes the clones
 would need the gate taps fed like the register taps, by a balanced trunk
 over the core, and the keep-outs re-drawn for the new placement; the
 equivalence of the final netlist and sign-off's structure checks were not
-run on the clones. The overflow stays on the pending list with the release
-layout's figure of 4 gcells.
+run on the clones.
+
+Staggering the row gates cleared the lane centres and kept the clk_core
+tree within its limits (insertion 2.811 ns), but the first route then
+crossed capacity at five gcells along the macros' pin edges: the read data
+of the third signature SRAM (``u_sig_ram2.rdata``) at the north-east stack,
+of the line-buffer SRAMs at the west stack's corner and on the west floor,
+and eight clk_core leaf nets beside the south-east stack. None of the five
+attempts in the table cleared the overflow: each moved it from one place to another,
+and every one of them left at least one gcell along a macro's pin edge,
+where the registers of the SRAM data stand beside the pins.
+
+The staggered gates were then taken with a keep-out at the north-east
+stack's last macro that mirrors the north-west one (the corner of the floor
+at its west end, x 2,086 to 2,189 um and y 1,145 to 1,225 um, and the strip
+beside it up to the macro's top), since the channels of the east stacks open
+only to the west. The first route then had a single gcell over capacity, the
+one that the first fix left on the west floor (x 792 um, y 698 um, vertical,
+capacity 14, usage 15), but the clk_core skew came to 0.625 and 0.624 ns
+(insertion 2.825 ns). With the gates staggered over 200 um in place of 300,
+the same single gcell remained and the skew came to 0.677 and 0.675 ns.
+Traced at the slow corner, the latest register of the 300 um run lost
+0.216 ns on its row's first-level net, from the branch buffer beside the
+gate to the farthest of the row's first-level buffers (0.11 ns on the
+release layout's latest way). The skew of the clk_core tree moves by several
+hundredths of a nanosecond with any change of placement, in either
+direction, and the release layout's 0.572 ns is not a margin that a
+placement change keeps; the flow has no step that balances the routed
+tree. Closing the overflow therefore waits on a tree whose skew holds over
+placement changes: first-level nets of equal length across a row, or a
+balancing step on the routed tree.
+
+The overflow stays on the pending list with the release layout's figure
+of 4 gcells.
