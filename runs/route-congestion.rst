@@ -255,7 +255,11 @@ crowding out of the column, but the gated registers arrived later (latest
 that could not get their room were not traced. The place and route tool's own tree
 repair (``repair_clock_tree -max_skew 0.45`` on the padded layout's
 routed database) undid its only round, because it made the clk_vid skew
-worse, and left clk_core at 0.608 ns by its own measure. The routed
+worse, and left clk_core at 0.608 ns by its own measure; run again on the
+routed database of the staggered gates with the north-east keep-out (below),
+with the tree's nets let go and by skew alone (``-no_timing``, four rounds),
+it again changed only clk_vid and clk_osc cells, undid them, and left
+clk_core at 0.618 ns. The routed
 attempts ended with no unrouted net; their router violation counts were
 not kept.
 
