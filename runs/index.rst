@@ -170,3 +170,13 @@ reaches the stage that has them.
      - TopMetal2 density pending only; lvs pass
      - 3.027 mm2
      - signoff-seventh
+   * - signoff-eighth
+     - 43b0303 (design of f1e5908)
+     - GDS with the free-space fill, whole sign-off run, record compared
+     - +0.144
+     - 0.000
+     - +0.104
+     - 4 gcells at first route, 0 after
+     - TopMetal2 density pending only; lvs pass
+     - 3.027 mm2
+     - signoff-eighth
