@@ -7,7 +7,7 @@ whole sign-off run on 8 threads and then the project's own checks. Since
 commit f1e5908 of the seventh run only documents and records changed, so
 the design, constraints, flow and fill are those of the seventh run. This
 run compares every figure with runs/signoff.csv as the seventh run wrote it.
-It took 2 h 7 min, of which the rule decks took 1 h 28 min (5,263 s).
+It took 1 h 41 min, of which the rule decks took 1 h 28 min (5,263 s).
 
 ::
 
