@@ -227,7 +227,7 @@ figure in the sign-off configuration's pending list or in the run records.
   the overflow but did not clear it (route congestion record).
 - Metal density: TopMetal2 at 0%, which the chip's straps and fill cover
   (Metal fill, above). Every other density rule passes on the GDS of
-  release 1.0 (commit f1e5908), which carries the free-space fill on Metal2
+  release 1.0 (commit 43b0303), which carries the free-space fill on Metal2
   and Metal3.
 - With delays the low phase of ``clk_core_px`` in high_rate is 3.965 ns at
   the slow corner (Clocks, above). The specification judges the 4 ns limit
