@@ -23,7 +23,7 @@ include tools/equivalence.mk
 include tools/checks.mk
 
 .PHONY: all floorplan place timing power-sources picture doc-picture check-floorplan \
-  check-floorplan-fails early cts route route-check gds views corners handoff clock-report clock-judge clock-report-fails signoff ci \
+  check-floorplan-fails early cts route route-check gds views views-update corners fill-timing handoff clock-report clock-judge clock-report-fails signoff ci \
   clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -108,8 +108,10 @@ gds: $(FLOW_OUT)/final.gds
 VIEW_CORNERS := slow fast
 VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/views/$(DESIGN)_$(mode)_$(corner).lib))
 
-$(FLOW_OUT)/views.sum: $(FLOW_OUT)/final.def $(CONSTRAINTS) flow/settings.tcl flow/views.tcl FORCE
-	$(call stamp,$(PNR_VERSION),$(FLOW_OUT)/final.def $(FLOW_OUT)/final.spef $(CONSTRAINTS) flow/settings.tcl flow/views.tcl)
+$(FLOW_OUT)/views.sum: $(FLOW_OUT)/final.def $(FLOW_OUT)/final_max.spef $(FLOW_OUT)/final_min.spef $(CONSTRAINTS) \
+  flow/settings.tcl flow/views.tcl FORCE
+	$(call stamp,$(PNR_VERSION),$(FLOW_OUT)/final.def $(FLOW_OUT)/final_max.spef $(FLOW_OUT)/final_min.spef \
+	  $(CONSTRAINTS) flow/settings.tcl flow/views.tcl)
 
 $(FLOW_OUT)/views/$(DESIGN).lef: $(FLOW_OUT)/views.sum
 	@rm -rf $(FLOW_OUT)/views; mkdir -p $(FLOW_OUT)/views
@@ -131,14 +133,20 @@ $(FLOW_OUT)/views/$(DESIGN).lef: $(FLOW_OUT)/views.sum
 
 views: $(FLOW_OUT)/views/$(DESIGN).lef
 
+# the committed views of the release layout, which sign-off holds to the ones just built
+COMMITTED_VIEWS := views/$(DESIGN).lef $(addprefix views/,$(notdir $(VIEW_LIBS)))
+
+views-update: views
+	@mkdir -p views
+	cp $(FLOW_OUT)/views/$(DESIGN).lef $(VIEW_LIBS) views/
+
 # hand-off folder: each entry is the make target that writes the file, the file and its
 # name in the folder. The flow extracts the nominal RC corner only.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_FILES := \
   gds:$(FLOW_OUT)/final.gds:$(DESIGN).gds \
   route:$(FLOW_OUT)/final.v:$(DESIGN).v \
-  views:$(FLOW_OUT)/views/$(DESIGN).lef:$(DESIGN).lef \
-  $(foreach lib,$(VIEW_LIBS),views:$(lib):$(notdir $(lib))) \
+  $(foreach view,$(COMMITTED_VIEWS),committed:$(view):$(notdir $(view))) \
   route:$(FLOW_OUT)/final.spef:$(DESIGN)_nominal.spef \
   corners:$(FLOW_OUT)/final_max.spef:$(DESIGN)_max.spef \
   corners:$(FLOW_OUT)/final_min.spef:$(DESIGN)_min.spef \
@@ -177,6 +185,8 @@ handoff: gds views corners
 	  target=$${entry%%:*}; file=$${entry#*:}; file=$${file%:*}; name=$${entry##*:}; \
 	  case $$target in \
 	    checkout) source="$$file in the checkout" ;; \
+	    committed) if cmp -s $$file $(FLOW_OUT)/views/$$name; then same=equal; else same="differs from"; fi; \
+	      source="$$file committed; $$same the view that make views built from this layout" ;; \
 	    route) source="final stage of make route (flow/final.tcl)" ;; \
 	    corners) source="final.spef with capacitance scaled by $$(grep -m1 '^\*C_UNIT' $$file | cut -d' ' -f2)" ;; \
 	    *) source="make $$target" ;; \
@@ -212,6 +222,39 @@ clock-report-fails: $(FLOW_OUT)/final.def
 	@if $(MAKE) --no-print-directory clock-judge FLOW_OUT=$(FLOW_OUT)/broken > $(FLOW_OUT)/broken/clock.log 2>&1; then \
 	  echo "clock-report passed a broken trunk"; exit 1; \
 	else grep "FAIL" $(FLOW_OUT)/broken/clock.log | head; echo "clock-report failed on the broken trunk, as it must"; fi
+
+# The fill's effect on timing, once for a layout: the fill of the GDS drawn into a copy of
+# the routed database as grounded metal and extracted, each net's added capacitance, the
+# worst slack at the slow and fast corners without fill, with fill and at the corners' RC
+# extremes, and the clock report on the extraction with fill
+FILL_DIR := $(FLOW_OUT)/fill_timing
+FILL_CASES := nominal:slow:final.spef nominal:fast:final.spef \
+  fill:slow:fill_timing/final_fill.spef fill:fast:fill_timing/final_fill.spef \
+  rc:slow:final_max.spef rc:fast:final_min.spef \
+  fill_rc:slow:fill_timing/final_fill_max.spef fill_rc:fast:fill_timing/final_fill_min.spef
+
+fill-timing: $(FLOW_OUT)/final.gds $(FLOW_OUT)/final_max.spef $(FLOW_OUT)/final_min.spef
+	@rm -rf $(FILL_DIR); mkdir -p $(FILL_DIR)/slack
+	$(PYTHON_EXE) flow/fill_rects.py $(FLOW_OUT)/final.gds $(FILL_DIR)/fill_rects.txt
+	FILL_DIR=$(FILL_DIR) FILL_STEP=extract $(PNR) flow/fill_timing.tcl > $(FILL_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(FILL_DIR)/extract.log; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(FILL_DIR)/final_fill.spef > $(FILL_DIR)/final_fill_max.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(FILL_DIR)/final_fill.spef > $(FILL_DIR)/final_fill_min.spef
+	python3 flow/fill_caps.py $(FLOW_OUT)/final.spef $(FILL_DIR)/final_fill.spef | tee $(FILL_DIR)/caps.txt
+	@for case in $(FILL_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; corner=$${rest%%:*}; \
+	  FILL_DIR=$(FILL_DIR)/slack FILL_STEP=time FILL_NAME=$$name FILL_SPEF=$(FLOW_OUT)/$${rest#*:} FLOW_CORNER=$$corner \
+	    taskset -c $(PNR_CPUS) $(VIEWS_PNR) flow/fill_timing.tcl > $(FILL_DIR)/slack/$${name}_$$corner.log 2>&1 & \
+	done; wait; \
+	for case in $(FILL_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; corner=$${rest%%:*}; \
+	  grep -q "timed$$" $(FILL_DIR)/slack/$${name}_$$corner.log || { tail -5 $(FILL_DIR)/slack/$${name}_$$corner.log; exit 1; }; \
+	  cat $(FILL_DIR)/slack/$${name}_$$corner.txt; \
+	done | tee $(FILL_DIR)/slack.txt
+	@mkdir -p $(FILL_DIR)/clock
+	@ln -sfn ../../final.def $(FILL_DIR)/clock/final.def
+	@ln -sfn ../final_fill.spef $(FILL_DIR)/clock/final.spef
+	@$(MAKE) --no-print-directory clock-judge FLOW_OUT=$(FILL_DIR)/clock
 
 # placed timing by mode at the slow corner, with the failing paths by unit
 $(FLOW_OUT)/timing.sum: $(FLOW_OUT)/7_place_detail.def $(MODE_SDCS) $(FLOW_COMMON) flow/timing.tcl FORCE
@@ -307,7 +350,7 @@ ci:
 SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(FLOW_OUT)
-	$(MAKE) gds power-sources
+	$(MAKE) gds views power-sources
 	@status=0; \
 	taskset -c $(PNR_CPUS) signoff run -j $(PNR_THREADS) $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k clock-report check-floorplan route-check reset-sim scan-sim unit-sim || status=1; \

@@ -6,8 +6,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was shown with a concrete
 failing case. The fix is now part of the specification (kilrush-prc
 specification), and the last column names the test or run of this project
-that covers it. Where that run belongs to a later milestone, the milestone is
-named.
+that covers it.
 
 Plan review
 ===========

@@ -26,9 +26,11 @@ sdc = ["constraints/low_rate.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
-# the GDS carries metal fill on Metal1 to TopMetal1, so the kit's density rules are judged
+# The kit's density rules are judged on the chip, whose TopMetal2 straps and fill lie
+# over the block and set every window's density. The block's own fill on Metal1 to
+# TopMetal1 stays in the GDS, where the main rules and LVS still judge it.
 [decks]
-density = true
+density = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
