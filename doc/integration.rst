@@ -18,7 +18,7 @@ Views
    :header-rows: 1
 
    * - View
-     - File under the flow folder
+     - File, under the flow folder or the checkout
      - Content
    * - layout
      - ``final.gds``
@@ -35,13 +35,14 @@ Views
      - ``final_high_rate.sdc``, ``final_low_rate.sdc``, ``final_scan_shift.sdc``
      - the three modes as the flow timed them
    * - abstract
-     - ``views/kilrush_prc.lef``
+     - ``views/kilrush_prc.lef``, committed
      - pins with antenna figures, VDD and VSS on TopMetal1, every layer up to
        TopMetal1 obstructed over the die
    * - timing models
-     - ``views/kilrush_prc_MODE_CORNER.lib``
+     - ``views/kilrush_prc_MODE_CORNER.lib``, committed
      - one cell for each mode at ``slow`` (1.08 V, 125 C) and ``fast``
-       (1.32 V, -40 C), with propagated clocks and the routed parasitics
+       (1.32 V, -40 C), with propagated clocks and the routed parasitics at
+       the maximum and minimum RC corners
    * - pin order
      - the pin order table of the checkout
      - every port's edge, layer, order along the edge and offset from the
@@ -52,7 +53,16 @@ maximum RC corner at the slow corner and the minimum RC corner at the fast
 corner as that extraction with every capacitance scaled by 1.12 and 0.88 and
 the resistance unchanged, and the two derived SPEF files say the same in
 their capacitance unit. The extraction sees no metal fill, so the parasitics
-leave out the fill's coupling (Metal fill, below).
+leave out the fill's coupling. Its effect was measured once on the release
+layout (Metal fill, below).
+
+The abstract and the six timing models of the release layout are committed
+in the checkout's views folder, each with a first line that names its
+generator (``make views``). ``make views-update`` copies a new build over
+them. The whole sign-off run builds the views from the layout that it
+rebuilds and holds the committed ones to them (Liberty figures within 1%),
+and the hand-off manifest names the committed files and says whether each
+equals the one just built.
 
 Each timing model is written in a session that has only its own corner
 loaded, because a session with both corners gives the fast model the slow
@@ -107,16 +117,52 @@ then bars in the gaps between wires centred between two routing tracks, then
 1 um squares, each kept 0.42 to 0.45 um from the layer's own shapes.
 All fill keeps 2 um from the die edge and stays out of the SRAMs on Metal1
 to Metal4, which their obstructions cover. TopMetal1 takes 9 and 5 um
-squares at 3.2 um spacing. The density figures are in the metal fill record:
-with this fill every layer from Activ to TopMetal1 meets the kit's global and
-800 um window density rules inside the block, and the whole sign-off run at
-commit f1e5908 (seventh sign-off record) passed every rule of the kit's deck
-on it, the fill's width, spacing and density rules among them, except
-TopMetal2's global density.
+squares at 3.2 um spacing.
 
-What the chip's fill must add: TopMetal2 over the block is the chip's layer.
-The block draws nothing there, so the chip's straps and its TopMetal2 fill
-must bring the layer to the kit's 25 to 70%.
+The kit's density rules are judged on the chip, whose TopMetal2 straps and
+fill lie over the block, and the block's sign-off leaves them out. The main
+rules of the kit's deck judge every fill shape, and LVS finds any short
+through fill. The block's own density, measured with the kit's density deck
+on the GDS of the seventh whole sign-off run (layout of commit a355eb0),
+meets every global and 800 um window rule from Activ to TopMetal1:
+
+.. list-table:: Global density inside the block, layout of a355eb0
+   :header-rows: 1
+
+   * - Layer
+     - Rule
+     - Density
+   * - Activ, GatPoly
+     - 35 to 55%, at least 15%
+     - 37.28%, 18.99%
+   * - Metal1, Metal2, Metal3
+     - 35 to 60%
+     - 39.68%, 38.65%, 38.54%
+   * - Metal4, Metal5
+     - 35 to 60%
+     - 35.57%, 40.01%
+   * - TopMetal1
+     - 25 to 70%
+     - 33.82%
+   * - TopMetal2
+     - 25 to 70%
+     - 0%, the chip's layer
+
+The chip's fill must add TopMetal2 over the block, where its supply straps
+and fill must bring the layer to 25 to 70%, and whatever the chip's density
+check finds low in a window that crosses the block's edge, which the block's
+figures do not cover.
+
+The fill adds capacitance that the delivered parasitics leave out. Drawn into
+a copy of the routed database as grounded metal (a bound on floating fill)
+and extracted, it added 6.4% to the capacitance of all nets, more than 12%
+to 15.8% of them, and 74 to 79 fF to the largest (metal fill record). Timed
+with it, the worst setup slack at the slow corner stayed positive in every
+mode and within the maximum RC corner's, and hold at the fast corner lost 4
+ps. Sign-off's slack check on that database, with the corners' scaling applied
+to the fill as well, passed every mode (+0.026 ns setup, +0.097 ns hold).
+The clk_core skew with fill is 0.583 ns (high_rate) and 0.592 ns (low_rate)
+at the slow corner, against 0.563 and 0.572 ns without.
 
 Clocks
 ======
@@ -138,25 +184,46 @@ ns. The Liberty models give these arcs from the source clock ports, since
 the forwarded clocks are made inside the block.
 
 Without delays no phase of ``clk_core_px`` is under 4 ns across a rate
-switch, which the specification requires (Clocking, Minimum phase). With
-delays on the routed layout (rate switching record), a phase of the forwarded
-clocks in high_rate is a little shorter:
+switch, which the specification requires (Clocking, Minimum phase). It is
+met in the RTL and netlist simulations of the rate switch without delays,
+and sign-off's pulse-width slack passes at every register. With delays, a
+rising and a falling edge take different times through the switch, the
+trunk and the port buffers. At an 8.0 ns period the two phases add up to
+8.0 ns, so any such difference leaves one phase under 4 ns. This is a
+property of the forwarded clocks, not a miss: the timing controller and the
+frame memory must budget the duty-cycle distortion below (rate switching
+record, routed layout of a355eb0, high_rate).
 
-.. list-table:: Shortest phase of the forwarded clocks in high_rate, routed layout, with delays
+.. list-table:: Duty-cycle distortion of the forwarded clocks in high_rate, with delays, ns
    :header-rows: 1
 
-   * - Port
-     - Slow corner
-     - Fast corner
-   * - ``clk_core_px``
-     - low phase 3.965 ns
-     - low phase 3.973 ns
-   * - ``clk_core_rb``
-     - low phase 3.924 ns
-     - low phase 3.958 ns
+   * - Port, corner
+     - High phase
+     - Low phase
+     - Distortion (high minus low)
+     - Duty cycle
+   * - ``clk_core_px``, slow
+     - 4.025
+     - 3.965
+     - 0.060
+     - 50.4%
+   * - ``clk_core_px``, fast
+     - 4.016
+     - 3.973
+     - 0.043
+     - 50.3%
+   * - ``clk_core_rb``, slow
+     - 4.061
+     - 3.924
+     - 0.137
+     - 50.9%
+   * - ``clk_core_rb``, fast
+     - 4.031
+     - 3.958
+     - 0.073
+     - 50.5%
 
-The receivers' pulse-width limits must allow these. In low_rate every phase
-is at least 11.73 ns.
+In low_rate every phase is at least 11.73 ns.
 
 Rate switch
 ===========
@@ -218,20 +285,14 @@ ports are tied off inside the block and are not reachable from the pins.
 Open items
 ==========
 
-The items below are open on the released layout. Each is listed with its
-figure in the sign-off configuration's pending list or in the run records.
+The items below are open on the released layout.
 
-- The first global route ends with 4 gcells one track over capacity. The
+- The first global route ends with 4 gcells one track over capacity, a miss
+  of the project's own route check, which sign-off does not judge. The
   router's later iterations clear them, and detailed routing ends with no
   violation, so the layout is not affected. The attempts on the flow moved
   the overflow but did not clear it (route congestion record).
-- Metal density: TopMetal2 at 0%, which the chip's straps and fill cover
-  (Metal fill, above). Every other density rule passes on the GDS of
-  release 1.0 (commit 43b0303), which carries the free-space fill on Metal2
-  and Metal3.
-- With delays the low phase of ``clk_core_px`` in high_rate is 3.965 ns at
-  the slow corner (Clocks, above). The specification judges the 4 ns limit
-  without delays, where it is met.
 - No netlist was simulated with SDF delays, and the pulse widths were not
   judged at the typical corner or in scan_shift.
-- The parasitics leave out the metal fill's coupling.
+- The delivered parasitics leave out the metal fill's coupling, whose effect
+  was measured once (Metal fill, above).

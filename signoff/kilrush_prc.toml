@@ -144,3 +144,12 @@ name = ["ring_*"]
 modes = ["scan_shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# hand-off views of the release layout, held to the ones that make views builds
+[[rebuilt]]
+committed = "views/kilrush_prc.lef"
+built = "build/flow/views/kilrush_prc.lef"
+
+[[rebuilt]]
+committed = "views/kilrush_prc_*.lib"
+built = "build/flow/views/kilrush_prc_*.lib"
