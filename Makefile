@@ -185,7 +185,7 @@ handoff: gds views corners
 	  target=$${entry%%:*}; file=$${entry#*:}; file=$${file%:*}; name=$${entry##*:}; \
 	  case $$target in \
 	    checkout) source="$$file in the checkout" ;; \
-	    committed) if cmp -s $$file $(FLOW_OUT)/views/$$name; then same=equal; else same="differs from"; fi; \
+	    committed) if cmp -s $$file $(FLOW_OUT)/views/$$name; then same=equals; else same="differs from"; fi; \
 	      source="$$file committed; $$same the view that make views built from this layout" ;; \
 	    route) source="final stage of make route (flow/final.tcl)" ;; \
 	    corners) source="final.spef with capacitance scaled by $$(grep -m1 '^\*C_UNIT' $$file | cut -d' ' -f2)" ;; \
