@@ -7,9 +7,9 @@ netlist, extracted parasitics, one SDC for each mode, an abstract LEF and a
 Liberty timing model for each mode at the slow and fast corners, and the pin
 order table. ``make handoff`` builds them all from the checkout and gathers
 them in one folder with a manifest that names each file, its source, its
-checksum and the commit. The block is 2,904 x 1,936 um. The design is not
-signed off: the README's status lists the items that stay open, and the last
-section below says what they mean for the chip.
+checksum and the commit. The block is 2,904 x 1,936 um. Release 1.1 is signed
+off (README, Releases). The last section below lists what stays open on the
+project's own checks and what it means for the chip.
 
 Views
 =====
@@ -124,7 +124,8 @@ fill lie over the block, and the block's sign-off leaves them out. The main
 rules of the kit's deck judge every fill shape, and LVS finds any short
 through fill. The block's own density, measured with the kit's density deck
 on the GDS of the seventh whole sign-off run (layout of commit a355eb0),
-meets every global and 800 um window rule from Activ to TopMetal1:
+meets every global and 800 um window rule from Activ to TopMetal1 but
+TopMetal2, the chip's layer:
 
 .. list-table:: Global density inside the block, layout of a355eb0
    :header-rows: 1

@@ -180,3 +180,13 @@ reaches the stage that has them.
      - TopMetal2 density pending only; lvs pass
      - 3.027 mm2
      - signoff-eighth
+   * - signoff-ninth
+     - f538c20 (layout of a355eb0)
+     - release 1.1, whole sign-off run with the release bars
+     - +0.144
+     - 0.000
+     - +0.104
+     - 4 gcells at first route, 0 after
+     - all rules pass, density left to the chip; lvs pass
+     - 3.027 mm2
+     - signoff-ninth
