@@ -62,7 +62,7 @@ $(eval $(call stage,3_scan_swap,scan_swap,$(FLOW_OUT)/2_pins.def))
 $(eval $(call stage,4_pdn,pdn,$(FLOW_OUT)/3_scan_swap.def))
 $(eval $(call stage,5_place_global,place_global,$(FLOW_OUT)/4_pdn.def $(FLOW_SDC)))
 $(eval $(call stage,6_scan_stitch,scan_stitch,$(FLOW_OUT)/5_place_global.def $(FLOW_SDC)))
-$(eval $(call stage,7_place_detail,place_detail,$(FLOW_OUT)/6_scan_stitch.def $(FLOW_SDC)))
+$(eval $(call stage,7_place_detail,place_detail,$(FLOW_OUT)/6_scan_stitch.def $(FLOW_SDC) flow/spares.tcl))
 
 $(eval $(call stage,8_cts,cts,$(FLOW_OUT)/7_place_detail.def $(FLOW_SDC)))
 $(eval $(call stage,9_cts_repair,cts_repair,$(FLOW_OUT)/8_cts.def $(CONSTRAINTS)))

@@ -15,6 +15,9 @@ repair_design
 # cells are neither shrunk nor unbuffered, because the reset bypass of scan_shift runs
 # through nets on which the main mode has slack to spare
 repair_timing -setup -skip_size_down -skip_buffer_removal
+
+# spare groups come after the repairs, and join_fences takes those in a seam lane into its fence
+source flow/spares.tcl
 join_fences
 
 detailed_placement
