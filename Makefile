@@ -68,16 +68,17 @@ $(eval $(call stage,8_cts,cts,$(FLOW_OUT)/7_place_detail.def $(FLOW_SDC)))
 $(eval $(call stage,9_cts_repair,cts_repair,$(FLOW_OUT)/8_cts.def $(CONSTRAINTS)))
 $(eval $(call stage,10_route_global,route_global,$(FLOW_OUT)/9_cts_repair.def $(CONSTRAINTS)))
 $(eval $(call stage,11_route_detail,route_detail,$(FLOW_OUT)/10_route_global.def $(CONSTRAINTS)))
-$(eval $(call stage,12_fill,fill,$(FLOW_OUT)/11_route_detail.def))
-$(eval $(call stage,13_eco,eco,$(FLOW_OUT)/12_fill.def $(CONSTRAINTS)))
+$(eval $(call stage,12_clock_balance,clock_balance,$(FLOW_OUT)/11_route_detail.def $(CONSTRAINTS)))
+$(eval $(call stage,13_fill,fill,$(FLOW_OUT)/12_clock_balance.def))
+$(eval $(call stage,14_eco,eco,$(FLOW_OUT)/13_fill.def $(CONSTRAINTS)))
 
 floorplan: $(FLOW_OUT)/4_pdn.def
 place: $(FLOW_OUT)/7_place_detail.def
 cts: $(FLOW_OUT)/9_cts_repair.def
 
 # final DEF, netlist, SDC of each mode and extracted timing for sign-off and hand-off
-$(FLOW_OUT)/final.sum: $(FLOW_OUT)/13_eco.def $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl FORCE
-	$(call stamp,$(PNR_VERSION),$(FLOW_OUT)/13_eco.def $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl)
+$(FLOW_OUT)/final.sum: $(FLOW_OUT)/14_eco.def $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl FORCE
+	$(call stamp,$(PNR_VERSION),$(FLOW_OUT)/14_eco.def $(CONSTRAINTS) $(FLOW_COMMON) flow/final.tcl)
 
 $(FLOW_OUT)/final.def: $(FLOW_OUT)/final.sum
 	$(call run,final,flow/final.tcl,$(PNR))

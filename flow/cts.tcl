@@ -779,6 +779,46 @@ for {set round 0} {$round < 2} {incr round} {
   }
   puts "cts: $added scan_clk delay buffers added in round $round"
 }
+
+# A slot cell beside every row gate, every register tap branch and every SRAM clock,
+# with its input on a low tie of its own and its output open. The clock balance on the
+# routed tree puts an early branch behind its slot, with the slot's cell chosen for the
+# delay, so that neither a cell nor the rest of the tree moves, and the clock net keeps
+# its fanout because the slot's input takes the place of the branch's pin.
+set slots 0
+set slot_pins {}
+foreach gate $gates {
+  lappend slot_pins [$gate findITerm CLK]
+}
+foreach net $tap_branches {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend slot_pins [[$iterm getInst] findITerm A]
+    }
+  }
+}
+lappend slot_pins {*}$sram_pins
+set slot_master [[ord::get_db] findMaster $slot_cell]
+set tie_master [[ord::get_db] findMaster $slot_tie_cell]
+foreach iterm $slot_pins {
+  lassign [location $iterm] x y
+  set inst [odb::dbInst_create $block $slot_master clk_core_slot_$slots]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set tie [odb::dbInst_create $block $tie_master clk_core_slot_${slots}_tie]
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set low [odb::dbNet_create $block clk_core_slot_${slots}_low]
+  [$tie findITerm L_LO] connect $low
+  [$inst findITerm A] connect $low
+  odb::dbStringProperty_create $inst clock_slot_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  foreach object [list $inst $tie $low] {
+    $object setDoNotTouch 1
+  }
+  incr slots
+}
+puts "cts: $slots slot cells beside the row gates, register tap branches and SRAM clocks"
+
 foreach net $tree_level_nets {
   $net setDoNotTouch 1
 }

@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_scenes 12_fill
+load_scenes 13_fill
 
 set_dont_use $dont_use
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
@@ -10,8 +10,8 @@ foreach {layer adjustment} $layer_adjustments {
 # timing on the routed wires
 use_kit_via_resistance
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $out_dir/13_eco_start.spef
-read_spef $out_dir/13_eco_start.spef
+write_spef $out_dir/14_eco_start.spef
+read_spef $out_dir/14_eco_start.spef
 puts "eco: before"
 report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -93,11 +93,11 @@ connect_supplies
 check_placement
 
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $out_dir/13_eco_end.spef
-read_spef $out_dir/13_eco_end.spef
+write_spef $out_dir/14_eco_end.spef
+read_spef $out_dir/14_eco_end.spef
 puts "eco: after"
 report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-save_stage 13_eco
+save_stage 14_eco

@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_scenes 13_eco
+load_scenes 14_eco
 
 # views for sign-off and hand-off, written before extraction
 write_db $out_dir/final.odb

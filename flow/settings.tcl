@@ -123,6 +123,7 @@ set synchronizer_patterns {*_sync.stage* *_reset.stage*}
 
 # placement
 set place_density 0.70
+if {[info exists ::env(FLOW_PLACE_DENSITY)]} { set place_density $::env(FLOW_PLACE_DENSITY) }
 set register_offset 4.0
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
 set utilization_start_max 0.62
@@ -136,6 +137,8 @@ set forwarded_buffer sg13g2_buf_4
 set delay_buffer sg13g2_buf_4
 set delay_buffer_step 0.12
 set delay_target_offset 0.1
+set slot_cell sg13g2_dlygate4sd1_1
+set slot_tie_cell sg13g2_tielo
 set tree_buffers {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8
 set tree_rule root_only
@@ -160,6 +163,13 @@ set hold_margin 0.15
 # sign-off, and hold about 0.05 ns worse
 set eco_setup_margin 0.06
 set eco_hold_margin 0.03
+
+# clock balance on the routed tree: the slot cells, all of one footprint, with the delay
+# that each adds at the slow corner when a branch is put behind it
+set balance_modes {high_rate low_rate}
+set balance_spread 0.30
+set balance_rounds 3
+set balance_slot_cells {sg13g2_buf_4 0.13 sg13g2_dlygate4sd1_1 0.24 sg13g2_dlygate4sd2_1 0.32}
 
 # routing
 set layer_adjustments {Metal2 0.25 Metal3 0.2 Metal4 0.05 Metal5 0.1}
