@@ -260,6 +260,56 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 measure $round
 
+# A branch that a slot took past the first round's latest arrival, where its delay
+# came out longer than its estimate, is let out of the slot again.
+for {set pass 0} {$pass < 2} {incr pass} {
+  slots
+  set late_slots {}
+  dict for {inst pins} $slot_pins {
+    set node [dict get $slot_node $inst]
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$node getNet] ne $output} {
+      continue
+    }
+    set high [tcl::mathfunc::max {*}[lmap iterm $pins {dict get $late $iterm}]]
+    if {$high > $ceiling + 0.005} {
+      lappend late_slots $inst
+    }
+  }
+  puts [format "clock balance: %d slots past the latest arrival of %.3f ns let out" [llength $late_slots] $ceiling]
+  if {[llength $late_slots] == 0} {
+    break
+  }
+  set changed_nets {}
+  global_route -start_incremental
+  foreach inst $late_slots {
+    set node [dict get $slot_node $inst]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    set tie_net [$block findNet [$inst getName]_low]
+    $inst setDoNotTouch 0
+    connect_held $node $input
+    connect_held [$inst findITerm A] $tie_net
+    $output setDoNotTouch 0
+    [$inst findITerm X] disconnect
+    odb::dbNet_destroy $output
+    $inst setDoNotTouch 1
+    lappend changed_nets $input $tie_net
+  }
+  foreach net [lsort -unique $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  connect_supplies
+  detailed_route -output_drc $out_dir/route/balance_drc.rpt -bottom_routing_layer $min_route_layer \
+    -top_routing_layer $max_route_layer -verbose 1
+  incr round
+  measure $round
+}
+
 set antennas [check_antennas -report_file $out_dir/route/balance_antenna.rpt]
 if {$antennas > 0} {
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
