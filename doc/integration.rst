@@ -283,6 +283,31 @@ shifts. The scan_shift SDC times the shift at a 40 ns ``scan_clk``, and the
 chains are listed in the flow folder's ``scan_chains.txt``. The SRAMs' BIST
 ports are tied off inside the block and are not reachable from the pins.
 
+Metal-only ECOs
+===============
+
+The block holds 106 spare groups for metal-only changes (specification,
+Spare cells). An ECO takes its cells from the group nearest to the logic it
+changes, found by name (a point at x, y um lies in column
+floor((x - 10.08) / 192.26) and row floor((y - 11.34) / 191.27)) or by
+location. On the routed database the edit runs inside an incremental global
+route. The spares and their tie nets are dont_touch, and OpenDB refuses to
+rewire such a cell or net (ODB-0369, ODB-0370), so the flag is cleared on
+each spare and tie net that the edit changes. The inputs needed are taken off
+the tie net and connected, the output is connected, and the wires of every
+touched net are destroyed before the global route ends and detailed routing
+routes them again. No cell moves, so the base layers stay as they are. Unused
+spares and the unused inputs of a used spare keep their ties, except that an
+unused NAND input moves to the group's high net. A flop taken into use keeps
+RESET_B high unless the function needs the reset, and its CLK goes on a
+clock leaf net with fewer than eight sinks, the kit's fanout limit, after
+which the clock report is run again.
+
+The clk_core tree's 877 slot cells (specification, Timing budgets) serve a
+metal-only change of the clock in the same way: a branch is put behind its
+slot, or the slot's cell is swapped within its footprint, and only the two
+nets are routed again. The flow's clock balance stage does exactly this.
+
 Open items
 ==========
 

@@ -613,6 +613,64 @@ south edge, under placement regions that hold nothing else. Each stage is 152
 scan flops, about 0.01 mm2, so a 40 um band (0.039 mm2) holds it with its
 buffers. The plan's 200 um bands would have taken 0.39 mm2 from the lanes.
 
+Spare cells
+-----------
+
+The block holds 106 groups of spare cells for metal-only ECOs, 2,226 cells
+and 30,003 um2, or 0.97% of the standard-cell area. The core is divided into
+15 x 10 grid cells of 192.3 x 191.3 um, and a group is placed at the centre
+of each where it stays on the rows and clear of the macro halos, the routing
+keep-outs, the bus bands and the clock switch site. A centre over a stack
+gets no group, and no group is moved into a stack channel, because the
+channels carry the macros' own wiring. 99% of the standard cells lie within
+234 um (Manhattan) of a group's centre, and the farthest, beside the
+north-east stack at the east die edge, 459 um. The groups are added after the
+first global placement and before legalization, and they and their tie nets
+are dont_touch, so no repair sizes or uses them. Their flops are in no scan
+chain and, with the clock pin tied low, on no clock tree. Names give the grid
+column from the west, the row from the south, the kind and an index
+(``spare_7_4_nand_2``, tie nets ``spare_7_4_low_0`` and ``spare_7_4_high``).
+
+.. list-table:: Content of a spare group
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Pins at rest
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 4
+     - A low
+   * - ``nand``
+     - ``sg13g2_nand2_2``
+     - 4
+     - A, B low
+   * - ``nor``
+     - ``sg13g2_nor2_2``
+     - 4
+     - A, B low
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 1
+     - A0, A1, S low
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - A low
+   * - ``flop``
+     - ``sg13g2_dfrbpq_1``
+     - 2
+     - CLK, D low, RESET_B high
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 4
+     - drive ``low_0`` to ``low_3``, eight inputs at most each
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 1
+     - drives ``high``, the two flop resets
+
 Sizing rule
 -----------
 
@@ -675,7 +733,8 @@ TopMetal1 straps of the same net.
 Test
 ====
 
-Every flop is a scan flop. Flops are swapped after the floorplan and chains
+Every functional flop is a scan flop, and the spare flops are in no chain.
+Flops are swapped after the floorplan and chains
 stitched by location after a first global placement, at most 1,200 flops a
 chain, each chain on one clock tree. Negative-edge flops end their chain. No
 chain ends on a synchronizer's first stage. The block has 40 chains.
@@ -701,3 +760,23 @@ CRC loop and the tracker update, and they are pipelined in the RTL.
    * - clk_vid
      - insertion at most 2.7 ns and skew at most 0.5 ns at the bus flops
      - spine down the corridor
+
+The clk_core tree has two parts below the switch. An H-tree of equal
+branches over the core ends in 16 register taps, and the ungated registers
+hang on the nearest tap through a tree as shallow as their count allows. Quadrant roots beside the
+switch feed gate taps, whose trees reach the 768 row gates, each of which
+drives a buffer beside it and a tree of its row's registers. Arrivals in the
+two parts depend on where the placer puts the gates and the buffers, so the
+tree carries a closing step. A slot cell (``sg13g2_dlygate4sd1_1``) stands
+beside every row gate, every register-tap branch and every SRAM clock pin,
+877 in all, its input on a low tie of its own and its output open. After detailed
+routing the clock balance measures every register's arrival with the kit's
+extraction at the slow corner in both rate modes, puts each branch that comes
+earlier than the latest arrival less 0.30 ns behind its slot, with the slot
+swapped to ``sg13g2_buf_4``, ``sg13g2_dlygate4sd1_1`` or
+``sg13g2_dlygate4sd2_1`` (one footprint, about 0.13, 0.24 and 0.32 ns), routes
+the changed nets again and measures again, three rounds in all. A branch put
+behind its slot hands its pin on the clock net to the slot's input, so no
+clock net gains a load and no cell moves. A branch that would pass the first
+round's latest arrival weighs ten times as much as one short of the floor, and
+each slot's delays are scaled by what its last change gave.

@@ -317,5 +317,52 @@ tree. Closing the overflow therefore waits on a tree whose skew holds over
 placement changes: first-level nets of equal length across a row, or a
 balancing step on the routed tree.
 
-The overflow stays on the pending list with the release layout's figure
-of 4 gcells.
+The overflow stayed on the pending list with the release layout's figure
+of 4 gcells at release 1.1.
+
+With the clock balance and the spare cells
+------------------------------------------
+
+The clock balance on the routed tree (clock balance record) takes the skew
+out of the placement's hands, and the spare groups change the placement.
+These runs went to the end of the flow at 8 threads, except the two density
+variants at 7:
+
+.. list-table:: First global route with the clock balance and spares
+   :header-rows: 1
+
+   * - Run
+     - Gcells over capacity
+     - Notes
+   * - slots on the clock nets, spare groups also in the stack channels
+       (three of each gate)
+     - 7: lane 1 at x 1,735 and 1,764 um (2), lane 0 at y 1,649 um (2),
+       west floor at x 684 um (1), west stacks' corners (2)
+     - skew 0.455 ns after the balance, but 35 drivers over the fanout limit
+   * - the same with the north-east keep-out
+     - 6, the west stacks' corners among them
+     - skew 0.447 ns
+   * - the same with the gates staggered over 300 um and the north-east
+       keep-out
+     - 4
+     - the stagger took the latest arrival to 2.974 ns before the balance
+       and 3.021 ns after it, past the 3.0 ns limit
+   * - placement density 0.66 in place of 0.70
+     - 2, the west stacks' corners
+     - setup -0.149 ns after the ECO
+   * - placement density 0.66, no spares in the channels
+     - 1, the north-west stack's corner
+     - setup -0.332 ns after the ECO
+   * - no spares in the channels, four of each gate, slots on ties (the
+       flow as committed)
+     - 2, the west stacks' corners
+     - skew 0.468 ns, setup +0.130 ns
+
+Groups in the stack channels loaded the channel wiring, and without them
+the lanes and the west floor came under capacity. The two gcells left lie in
+the 5 um halo at the inner corner of each west stack's last macro (x 792 to
+799 um, y 698 and 1,224 um, vertical, capacity 14, usage 15), where the
+macro covers a third of the gcell and the channel wiring from the strip
+beside the stack turns round the corner along the macro's pins. A lower
+placement density cleared the lanes too, but cost the setup slack. The
+overflow stays on the pending list with 2 gcells.
