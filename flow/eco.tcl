@@ -29,6 +29,34 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -cap_margin 15
+
+# A one-unit buffer that drives a long net gives a slew of over a nanosecond, where
+# sign-off's timer read 0.2 to 0.3 ns more delay than the flow's, so such a buffer
+# takes the four-unit cell.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_1" || [$inst isDoNotTouch]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set input [[$inst findITerm A] getNet]
+  if {$net eq "NULL" || $input eq "NULL"} {
+    continue
+  }
+
+  # an SRAM output has little load to spare, and keeps the small buffer
+  set macro_driven 0
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set macro_driven 1
+    }
+  }
+  if {!$macro_driven && [get_property [get_nets [$net getName]] capacitance] > $eco_buffer_load_max} {
+    replace_cell [$inst getName] sg13g2_buf_4
+    incr upsized
+  }
+}
+puts "eco: $upsized small buffers on long nets upsized"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_size_down -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin
 join_fences

@@ -163,6 +163,7 @@ set hold_margin 0.15
 # sign-off, and hold about 0.05 ns worse
 set eco_setup_margin 0.06
 set eco_hold_margin 0.03
+set eco_buffer_load_max 0.15
 
 # clock balance on the routed tree: the slot cells, all of one footprint, with the delay
 # that each adds at the slow corner when a branch is put behind it

@@ -55,3 +55,41 @@ run at a fixed thread count: an earlier run of the same stage on the same
 inputs left 3 gcells one track over their adjusted capacity at the first
 route, which the route check fails. This is listed as a weakness of the
 flow, not as a pass.
+
+Small buffers on long nets
+--------------------------
+
+The first whole sign-off run of the layout with the clock balance and spare
+cells (commit 281b8b9) failed setup at one endpoint by 0.051 ns in high_rate
+at the slow corner, where the flow's own timing had +0.130 ns for the worst
+path. The path runs from ``u_gain_table.port_data[18]`` back to its own D
+pin through three hold delay cells (1.42 ns) and two one-unit buffers
+(``sg13g2_buf_1``) left by the setup repair, each driving about 200 fF of
+wire with a 1.3 ns slew. On such slews sign-off's timer read 0.2 to 0.3 ns
+more delay than the flow's.
+
+Two changes of the ECO stage were tried on that layout, each timed by
+sign-off's slack and electrical checks (``signoff run --only``):
+
+.. list-table:: ECO changes against the slow-slew path
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - slews repaired to half their limit (``repair_design -slew_margin 50``)
+     - setup -0.269 ns on the same path, and seven pins over their
+       capacitance limit
+   * - setup repair margin 0.25 ns in place of 0.06
+     - unchanged, -0.051 ns: the flow read the path well above the margin
+   * - every one- or two-unit buffer whose net carries more than 0.1 pF
+       takes the four-unit cell (1,300 buffers)
+     - slack passed (setup +0.133 ns, hold +0.103 ns), but one SRAM output
+       (``u_gt_ram`` ``A_DOUT[13]``) drove 65.1 fF against its 64 fF limit
+   * - the same, but not behind an SRAM output (1,299 buffers)
+     - slack passed, the same SRAM output at 65.7 fF: the cap-repair buffer
+       on it was legalized 235 um away among the wider cells
+   * - every one-unit buffer whose net carries more than 0.15 pF, not
+       behind an SRAM output (189 buffers)
+     - setup +0.074 ns and hold +0.065 ns, electrical passed
+
+The ECO stage keeps the last change.
