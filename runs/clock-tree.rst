@@ -153,8 +153,12 @@ made.
 What stays open
 ---------------
 
-- The first whole sign-off run of this layout, and with it the power and
-  area figures of the tree after the change.
+- The first whole sign-off run of this layout with the ECO stage's buffer
+  sizing (tenth sign-off record) failed the clocks check: two read-data
+  registers of the west stacks share a leaf net across two stack channels
+  and see 165.6 ps of clock slew at the typical corner against 150 ps. The
+  power and area figures of the tree after the change wait for a finished
+  whole run.
 - The first global route's 2 gcells at the west stacks' corners.
 - The slots take 877 cells (12,730 um2) and their ties 877 more (3,230 um2).
   Open slots draw no clock power, and a slot in use draws what a clock

@@ -190,3 +190,13 @@ reaches the stage that has them.
      - all rules pass, density left to the chip; lvs pass
      - 3.027 mm2
      - signoff-ninth
+   * - signoff-tenth
+     - 3d16352
+     - clock balance, spares and ECO sizing, whole sign-off run with --record, not finished
+     - +0.074
+     - 0.000
+     - +0.065
+     - 2 gcells at first route
+     - lvs pass; clocks failed (2 pins of clock slew); drc not finished
+     - n/a
+     - signoff-tenth
