@@ -6,6 +6,7 @@ set core_mode_difference_max 0.3
 set core_skew_max 0.6
 set bus_insertion_max 2.7
 set bus_skew_max 0.5
+set clock_slew_max 0.150
 set clock_modes {high_rate low_rate}
 set clock_corners {slow typical fast}
 
@@ -65,6 +66,24 @@ proc measure {mode corner} {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     puts $output [format "%s %d %.4f %.4f %.4f" $group $count [lindex $sorted 0] $mean [lindex $sorted end]]
   }
+  # every register's clock pin at the typical corner, the corner of the slew limit
+  if {$corner eq "typical"} {
+    set worst 0
+    set worst_pin {}
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        error "clock report: no clock slew at [get_full_name $pin]"
+      }
+      incr count
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts $output [format "slew %d %.4f %s" $count $worst $worst_pin]
+  }
   close $output
 }
 
@@ -89,6 +108,11 @@ proc summary {} {
       }
       set stream [open $file]
       while {[gets $stream line] >= 0} {
+        if {[lindex $line 0] eq "slew"} {
+          lassign $line group count worst pin
+          set slews($mode) [list $count $worst $pin]
+          continue
+        }
         lassign $line group count earliest mean latest
         set figures($mode,$corner,$group) [list $count $earliest $mean $latest]
         puts [format "%-10s %-8s %-6s %7d %9.3f %9.3f %9.3f %9.3f" $mode $corner $group $count $earliest $mean $latest \
@@ -124,6 +148,16 @@ proc summary {} {
       set difference [expr {abs([lindex $latest 0] - [lindex $latest 1])}]
       set pass [expr {[judge "clk_core rate modes apart $corner" $difference $::core_mode_difference_max] && $pass}]
     }
+  }
+  foreach mode $clock_modes {
+    if {![info exists slews($mode)]} {
+      puts "FAIL $mode typical: no clock slew measured"
+      set pass 0
+      continue
+    }
+    lassign $slews($mode) count worst pin
+    puts [format "worst clock-pin slew of %d registers in %s at typical: %s" $count $mode $pin]
+    set pass [expr {[judge "clock-pin slew $mode typical" $worst $::clock_slew_max] && $pass}]
   }
   if {!$pass} {
     puts "clock report: targets missed"

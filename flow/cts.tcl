@@ -302,31 +302,54 @@ foreach sink $sinks {
   dict lappend tap_loads $best $sink
 }
 
-# sinks split in two along the longer side of their box, until there are count groups
-proc split_groups {sinks count} {
+# Sinks split in two until there are count groups. A cut falls in the widest gap
+# between sinks, on either axis, where that gap is at least split_gap_um wide and
+# both halves still fill their groups with one to cap sinks each; otherwise it halves the
+# sinks along the longer side of their box. Halving by count alone put the read-data
+# registers of two SRAMs, in stack channels 250 um apart, on one leaf net, whose
+# wire gave the registers a clock slew over the limit at the typical corner.
+proc split_groups {sinks count {cap 0}} {
   if {$count <= 1} {
     return [list $sinks]
   }
-  set xs {}
-  set ys {}
   set keyed {}
   foreach sink $sinks {
     lassign [location $sink] x y
-    lappend xs $x
-    lappend ys $y
     lappend keyed [list $x $y $sink]
   }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set total [llength $keyed]
+  set first [expr {$count / 2}]
+  set balanced [expr {$total * $first / $count}]
+  set low $balanced
+  set high $balanced
+  if {$cap > 0} {
+    set low [expr {max($first, $total - ($count - $first) * $cap)}]
+    set high [expr {min($total - ($count - $first), $first * $cap)}]
+  }
+  set best_gap [dbu $::split_gap_um]
+  set best {}
+  set spans {}
+  foreach index {0 1} {
+    set sorted [lsort -integer -index $index $keyed]
+    lappend spans [expr {[lindex $sorted end $index] - [lindex $sorted 0 $index]}]
+    for {set cut $low} {$cut <= $high} {incr cut} {
+      set gap [expr {[lindex $sorted $cut $index] - [lindex $sorted [expr {$cut - 1}] $index]}]
+      if {$gap >= $best_gap} {
+        set best_gap $gap
+        set best [list $index $cut]
+      }
+    }
+  }
+  if {$best eq {}} {
+    set best [list [expr {[lindex $spans 0] >= [lindex $spans 1] ? 0 : 1}] $balanced]
+  }
+  lassign $best index cut
   set ordered {}
   foreach entry [lsort -integer -index $index $keyed] {
     lappend ordered [lindex $entry 2]
   }
-  set first [expr {$count / 2}]
-  set cut [expr {[llength $ordered] * $first / $count}]
-  return [concat [split_groups [lrange $ordered 0 [expr {$cut - 1}]] $first] \
-    [split_groups [lrange $ordered $cut end] [expr {$count - $first}]]]
+  return [concat [split_groups [lrange $ordered 0 [expr {$cut - 1}]] $first $cap] \
+    [split_groups [lrange $ordered $cut end] [expr {$count - $first}] $cap]]
 }
 
 # levels of drivers for a count of sinks, eight loads at most on each
@@ -354,7 +377,7 @@ proc fanout_tree {name net sinks depth cell} {
   set groups [expr {max(int(ceil(pow($count, 1.0 / $depth))), ($count + $below - 1) / $below)}]
   set groups [expr {min($groups, $count, $::tree_cluster_size)}]
   set index 0
-  foreach group [split_groups $sinks $groups] {
+  foreach group [split_groups $sinks $groups $below] {
     set child [add_buffer ${name}_$index $net {*}[centre_of $group] {} $cell]
     lappend ::tree_level_nets $child
     fanout_tree ${name}_$index $child $group [expr {$depth - 1}] $cell

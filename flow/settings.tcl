@@ -141,6 +141,8 @@ set slot_cell sg13g2_dlygate4sd1_1
 set slot_tie_cell sg13g2_tielo
 set tree_buffers {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_cluster_size 8
+# a tree's sinks are split at a gap at least this wide, such as a macro between them
+set split_gap_um 40
 set tree_rule root_only
 set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set core_root_pin {u_clocks.u_core_mux.u_out_nand.u_cell/Y}
