@@ -23,7 +23,7 @@ include tools/equivalence.mk
 include tools/checks.mk
 
 .PHONY: all floorplan place timing power-sources picture doc-picture check-floorplan \
-  check-floorplan-fails early cts route route-check gds views views-update corners fill-timing handoff clock-report clock-judge clock-report-fails signoff ci \
+  check-floorplan-fails early cts route route-check gds views views-update corners fill-timing handoff clock-report clock-judge clock-report-fails clock-tree-report signoff ci \
   clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -212,6 +212,17 @@ clock-judge:
 	  wait; \
 	done
 	tclsh flow/clock_report.tcl
+
+# the clk_core tree's cells and area by part, arrivals by tap and stage delays, at the
+# slow corner in both rate modes, into $(FLOW_OUT)/clock_tree_MODE.txt
+clock-tree-report: $(FLOW_OUT)/final.def
+	@status=0; for mode in high_rate low_rate; do \
+	  FLOW_MODE=$$mode $(CLOCK_TREE_REPORT) > $(FLOW_OUT)/clock_tree_$$mode.log 2>&1 & \
+	done; wait; \
+	for mode in high_rate low_rate; do \
+	  grep -q "^clock tree report: .* written" $(FLOW_OUT)/clock_tree_$$mode.log \
+	    || { tail -5 $(FLOW_OUT)/clock_tree_$$mode.log; status=1; }; \
+	done; exit $$status
 
 # the report must fail on the routed layout with the west root of the clk_core trunk made a weak buffer
 clock-report-fails: $(FLOW_OUT)/final.def
