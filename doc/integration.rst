@@ -226,6 +226,17 @@ record, routed layout of a355eb0, high_rate).
 
 In low_rate every phase is at least 11.73 ns.
 
+The layout after release 1.1 (commit bd5a745, signed off with the record
+bars in the eleventh sign-off record, not yet released) moves the forwarded
+clocks' insertion. Read at the port buffers' outputs without on-chip
+variation, rising edge, high_rate: ``clk_core_px`` 2.175 ns at the slow
+corner and 0.978 ns at the fast one (release 1.1: 2.226 ns slow),
+``clk_core_rb`` 1.717 and 0.762 ns (release 1.1: 1.727 ns slow); in low_rate
+2.153 and 0.968 ns, and 1.695 and 0.752 ns. The timing controller and the
+frame memory time against these once that layout is released; its
+hand-off views in views/ already carry them. The duty-cycle figures above
+are release 1.1's and were not measured again on this layout.
+
 Rate switch
 ===========
 

@@ -200,3 +200,13 @@ reaches the stage that has them.
      - lvs pass; clocks failed (2 pins of clock slew); drc not finished
      - n/a
      - signoff-tenth
+   * - signoff-eleventh
+     - bd5a745
+     - gap-split clock tree, whole sign-off run with --record, SIGNOFF PASS
+     - +0.117
+     - 0.000
+     - +0.068
+     - 1 gcell at first route, 0 after
+     - all rules pass, kit's extra rules included; lvs pass
+     - 3.082 mm2
+     - signoff-eleventh

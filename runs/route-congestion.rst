@@ -366,3 +366,42 @@ macro covers a third of the gcell and the channel wiring from the strip
 beside the stack turns round the corner along the macro's pins. A lower
 placement density cleared the lanes too, but cost the setup slack. The
 overflow stays on the pending list with 2 gcells.
+
+With the gap-split clock tree
+-----------------------------
+
+The clock stage's split at gaps (clock balance record) changed the leaf
+groups and with them the placement's repair. At 8 threads the first global
+route then had 1 gcell over capacity, in lane 1 (x 1,735 to 1,742 um, y 979
+to 986 um, horizontal, capacity 13, usage 14), in a gcell row that a pair of
+the core's Metal5 supply straps crosses, where the branch nets of lane 1's
+seam rows cross too. The two gcells at the west stacks' corners were gone.
+Two more attempts were made on this layout, each a change of its own from
+the flow as committed, run to the end at 8 threads:
+
+.. list-table:: First global route with the gap-split tree
+   :header-rows: 1
+
+   * - Run
+     - Gcells over capacity
+     - Notes
+   * - gap-split tree (the flow as committed, layout of bd5a745)
+     - 1, lane 1 under a Metal5 strap pair
+     - setup +0.082 ns, hold +0.040 ns; eleventh sign-off record passed
+   * - the west stacks moved 4.8 um east, so that their inner edge falls
+       on a gcell edge (x 799.36 um) as the east stacks' does, in place of
+       covering a third of the gcell column
+     - 10: nine along the floor west of the south-east stack (x 2,095 um,
+       y 907 to 1,022 um), one at x 713 um
+     - hold -0.003 ns in scan_shift at the fast corner
+   * - routability-driven global placement
+     - 5: two in lane 1 at x 1,706 um, the south-west stack's corner (x 792
+       um, y 698 um, two tracks over), two on the west floor
+     - setup -0.011 ns
+
+Neither attempt cleared the overflow, and both moved it to other places and
+cost slack, so the flow stays as committed. Of the first global routes
+recorded since the clock balance, none has been free of overflow, and each
+left one or two tracks over capacity at one to ten gcells, in a different place each
+time. The overflow stays on the pending list with 1 gcell; detailed routing
+ends with no violation on every one of these runs.
