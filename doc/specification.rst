@@ -763,7 +763,11 @@ CRC loop and the tracker update, and they are pipelined in the RTL.
 
 The clk_core tree has two parts below the switch. An H-tree of equal
 branches over the core ends in 16 register taps, and the ungated registers
-hang on the nearest tap through a tree as shallow as their count allows. Quadrant roots beside the
+hang on the nearest tap through a tree as shallow as their count allows.
+Each tree splits its sinks at the widest gap of 40 um or more between them,
+such as a macro, where its groups allow, so that no leaf wire spans two stack
+channels and every register's clock-pin slew stays within 150 ps at the
+typical corner. Quadrant roots beside the
 switch feed gate taps, whose trees reach the 768 row gates, each of which
 drives a buffer beside it and a tree of its row's registers. Arrivals in the
 two parts depend on where the placer puts the gates and the buffers, so the
