@@ -7,7 +7,7 @@ netlist, extracted parasitics, one SDC for each mode, an abstract LEF and a
 Liberty timing model for each mode at the slow and fast corners, and the pin
 order table. ``make handoff`` builds them all from the checkout and gathers
 them in one folder with a manifest that names each file, its source, its
-checksum and the commit. The block is 2,904 x 1,936 um. Release 1.1 is signed
+checksum and the commit. The block is 2,904 x 1,936 um. Release 1.2 is signed
 off (README, Releases). The last section below lists what stays open on the
 project's own checks and what it means for the chip.
 
@@ -226,16 +226,15 @@ record, routed layout of a355eb0, high_rate).
 
 In low_rate every phase is at least 11.73 ns.
 
-The layout after release 1.1 (commit bd5a745, signed off with the record
-bars in the eleventh sign-off record, not yet released) moves the forwarded
-clocks' insertion. Read at the port buffers' outputs without on-chip
+Release 1.2 (commit de4195e, layout of bd5a745) moves the forwarded clocks'
+insertion from release 1.1's. Read at the port buffers' outputs without on-chip
 variation, rising edge, high_rate: ``clk_core_px`` 2.175 ns at the slow
 corner and 0.978 ns at the fast one (release 1.1: 2.226 ns slow),
 ``clk_core_rb`` 1.717 and 0.762 ns (release 1.1: 1.727 ns slow); in low_rate
 2.153 and 0.968 ns, and 1.695 and 0.752 ns. The timing controller and the
-frame memory time against these once that layout is released; its
-hand-off views in views/ already carry them. The duty-cycle figures above
-are release 1.1's and were not measured again on this layout.
+frame memory time against these; release 1.2's hand-off views in views/
+carry them. The duty-cycle figures above are release 1.1's and were not
+measured again on release 1.2's layout.
 
 Rate switch
 ===========
@@ -322,14 +321,16 @@ nets are routed again. The flow's clock balance stage does exactly this.
 Open items
 ==========
 
-The items below are open on the released layout.
+The items below are open on the released layout (release 1.2).
 
-- The first global route ends with 4 gcells one track over capacity, a miss
+- The first global route ends with 1 gcell one track over capacity, a miss
   of the project's own route check, which sign-off does not judge. The
-  router's later iterations clear them, and detailed routing ends with no
+  router's later iterations clear it, and detailed routing ends with no
   violation, so the layout is not affected. The attempts on the flow moved
   the overflow but did not clear it (route congestion record).
 - No netlist was simulated with SDF delays, and the pulse widths were not
   judged at the typical corner or in scan_shift.
 - The delivered parasitics leave out the metal fill's coupling, whose effect
-  was measured once (Metal fill, above).
+  was measured once, on release 1.1's layout (Metal fill, above).
+- The rate-switching runs with delays and the duty-cycle figures (Clocks,
+  above) were made on release 1.1's layout and not yet on release 1.2's.

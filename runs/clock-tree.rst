@@ -330,8 +330,8 @@ What stays open
 - The lane variant's clock-pin slew (above). The main flow's layout passes
   with 0.081 ns.
 - The first global route's 1 gcell in lane 1 (route congestion record).
-- Release 1.2: this layout's run with the release bars from a clean
-  checkout.
+- The rate-switching runs with delays on this layout (release 1.2); the
+  duty-cycle figures are release 1.1's.
 - The slots take 877 cells and their ties 877 more (12,730 and 6,365 um2).
   Open slots draw no clock power, and a slot in use draws what a clock
   buffer does.

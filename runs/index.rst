@@ -210,3 +210,13 @@ reaches the stage that has them.
      - all rules pass, kit's extra rules included; lvs pass
      - 3.082 mm2
      - signoff-eleventh
+   * - signoff-twelfth
+     - de4195e (layout of bd5a745)
+     - release 1.2, whole sign-off run with the release bars
+     - +0.117
+     - 0.000
+     - +0.068
+     - 1 gcell at first route, 0 after
+     - all rules pass, density left to the chip; lvs pass
+     - 3.082 mm2
+     - signoff-twelfth
