@@ -267,8 +267,8 @@ and each is released inside the block through a two-flop synchronizer on its
 own clock, so the chip needs no reset synchronizer of its own. Each may be
 asserted alone (the specification, Resets):
 
-- ``rst_vid_n`` clears the bus pipe; ``bus_out`` is 0 and follows ``bus_in``
-  again from the fifth clk_vid edge after the release.
+- ``rst_vid_n`` clears the bus pipe; ``bus_out`` is 0 until the fourth
+  clk_vid edge after the release, which loads ``bus_in`` of the third.
 - ``rst_core_n`` stops clk_core in its low phase and clears the core and the
   region map; ``host_ready``, ``rb_ready`` and ``px_valid`` are 0 during the
   reset and during the tracker sweep after it. The ring keeps its registers

@@ -282,8 +282,9 @@ memory is clocked by ``clk_core_rb`` and follows the switch, so these are
 ordinary transfers, and their words belong to the frame that the switch
 abandons. Both are 0 in a core reset, during the tracker sweep after it, and
 while the filling line-buffer set is full and waits for the draining one. A
-switch or a clk_vid loss during a frame abandons it, as a short frame does,
-and sets ``STATUS.abandon_switch`` or ``STATUS.abandon_loss``.
+switch during a frame, or a clk_vid loss during a host frame, abandons it, as
+a short frame does, and sets ``STATUS.abandon_switch`` or
+``STATUS.abandon_loss``.
 
 Pixel frames
 ------------
@@ -312,8 +313,9 @@ Frame-memory write bus
 ----------------------
 
 ``bus_out`` is ``bus_in`` delayed by exactly two clk_vid cycles. It is 0 during
-``rst_vid_n`` and follows ``bus_in`` again from the fifth clk_vid edge after
-the release, because the reset is released through a two-flop synchronizer.
+``rst_vid_n`` and until the fourth clk_vid edge after the release, which loads
+``bus_in`` of the third, because the reset is released through a two-flop
+synchronizer.
 
 Register ring
 =============
@@ -340,20 +342,24 @@ delay and never changes the spacing of bytes.
 The command byte follows the whole address, so that done and error are
 decided from registered bytes and no combinational path runs from
 ``ring_in_*`` to ``ring_out_*`` along the ring. A packet for another node
-passes unchanged. For a packet addressed to this node, byte 2 leaves with
-done set. A write takes the data. A read replaces
-bytes 3 to 6 with the register's value. An address with no register, or a
-write to a read-only one, sets error and changes nothing. A byte with valid
-low, or a packet cut short by a new sop, is passed on, and a cut packet is
-not acted on.
+passes unchanged. The master sends byte 2 with done and error clear, and a
+packet for this node is acted on whatever they hold. Its byte 2 leaves with
+the bits it came with, done set, and error if this node sets it. A write
+takes the data. A read replaces bytes 3 to 6 with the register's value. An
+address with no register, or a write to a read-only one, sets error and
+changes nothing, and bytes 3 to 6 of a packet with error pass unchanged. A
+byte with valid low, or a packet cut short by a new sop, is passed on, and a
+cut packet is not acted on.
 
 Registers
 =========
 
-Registers are 32 bits, and unused bits read 0. Configuration written over the
-ring reaches the core through a handshake and takes effect at the next frame
-start: ``FRAME_ROWS`` and ``AGE_T`` at the next input sof, ``CLASS_W`` at the
-next output frame.
+Registers are 32 bits, and unused bits read 0. Write-only registers read 0.
+Configuration written over the ring reaches the core through a handshake and
+takes effect at the next frame start: ``FRAME_ROWS`` and ``AGE_T`` at the next
+input sof, ``CLASS_W`` at the next output frame's first beat. A configuration
+write reaches the core within 40 clk_ring cycles of its last byte, and a frame
+start in that time takes either value.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -431,10 +437,11 @@ next output frame.
    * - 0x00D
      - ``FRAMES``
      - RO
-     - 31:0 output frames begun since core reset 0
-     - 
+     - 31:0 output frames begun since core reset
+     - 0
 
-``FRAME_ROWS`` of 0 counts as 1, and values above 300 as 300.
+``FRAME_ROWS`` of 0 counts as 1, and values above 300 as 300. ``FRAME_ROWS``
+and ``CLASS_W`` read back as written.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -485,20 +492,34 @@ next output frame.
      - the core is in reset or in its tracker sweep
 
 A frame counts in ``FRAMES`` when its first beat is presented on the pixel
-port, because an abandoned frame has no last line to count it by.
+port, because an abandoned frame has no last line to count it by. A ring
+reset clears ``FRAMES`` until the core next reports a frame start or a sticky
+event.
 
 Sticky bits clear when 1 is written to them. A core event reaches its
-sticky bit within 20 clk_ring cycles. Live bits follow the core through a
-synchronizer and may lag it by a few clk_ring cycles.
+sticky bit within 20 clk_ring cycles. Live bits 9 to 11 follow the core
+through a synchronizer and may lag it by a few clk_ring cycles. ``gt_busy``
+rises as the ring takes the access, and only its fall lags the core.
 
 Gain table access
 -----------------
 
-A write to ``GT_WDATA`` writes row ``GT_ADDR`` and then increments ``GT_ADDR``,
-so 256 consecutive writes load the table. A write to ``GT_RREQ`` reads row
-``GT_ADDR`` into ``GT_RDATA``. Each access is pending until the core has done
-it, which ``STATUS.gt_busy`` shows, and a table write or read that arrives
-while one is pending is dropped and sets ``STATUS.gt_overrun``.
+A write to ``GT_WDATA`` writes row ``GT_ADDR``, and ``GT_ADDR`` increments as
+the ring takes the write, so 256 consecutive writes load the table. A write to
+``GT_RREQ`` reads row ``GT_ADDR`` into ``GT_RDATA``. Each access is pending
+until the core has done it, which ``STATUS.gt_busy`` shows, and a table write
+or read that arrives while one is pending is dropped and sets
+``STATUS.gt_overrun``.
+
+Tracker access
+--------------
+
+A write to ``TRK_RREQ`` reads the region entry of tile ``TRK_ADDR`` into
+``TRK_RDATA``. ``TRK_RDATA`` holds the entry 20 clk_ring cycles after the
+``TRK_RREQ`` write, or after the tracker sweep for a request made in a core
+reset or the sweep, when it holds the cleared entry. A ``TRK_RREQ`` within
+that time may be dropped, and no flag shows it. ``TRK_RDATA`` reads 0 for
+``TRK_ADDR`` of 2,700 and above.
 
 Where requests meet
 ===================
@@ -509,11 +530,13 @@ Where requests meet
    * - Requests
      - Outcome
    * - ring table write against the frame-gap copy
-     - the copy runs first, the write waits and lands after it, so every frame sees one whole table
+     - the copy runs first, the write waits and lands after it, so every frame sees one whole table; the copy's timing is in the specification (Gain table)
    * - ring table writes across a frame gap
      - with ``GT_CTRL.open`` set the copy is skipped and the lanes keep the last complete table; the first copy after a core reset always runs
    * - two table accesses over the ring
      - the second is dropped while the first is pending
+   * - ring reset against a pending table access
+     - the access is done or lost
    * - tracker row read against a decision write
      - the write goes first, the read follows in the next cycle
    * - ring tracker read against tracker traffic

@@ -277,6 +277,11 @@ registers before each output frame, so a frame is compensated by one table
 throughout. The copy takes 256 reads and is skipped while ``GT_CTRL.open`` is
 set, so that software can rewrite the table across a frame gap without a
 frame ever seeing half of it. The first copy after a core reset always runs.
+The copy, or its skip with ``STATUS.copy_skipped``, is made once the previous
+output frame has left the lanes and the next input frame's first tile row has
+begun, and a table write that lands after that goes to the frame after. If
+that input frame is cut before a tile row is complete, the copy serves the
+next output frame.
 
 Blend weight
 ------------
@@ -300,7 +305,8 @@ neighbouring row at the same column. The final weight ``W``, in units of
 - ``H(own) * (2*yi + 9) + H(above) * (7 - 2*yi)`` when ``yi < 4`` and
   ``r > 0``,
 - ``H(own) * (2*e + 9) + H(below) * (7 - 2*e)`` with ``e = 7 - yi`` when
-  ``yi >= 4`` and ``r`` is not the last row of the frame,
+  ``yi >= 4`` and ``r`` is not the last row of the frame (row
+  ``FRAME_ROWS - 1``, also in an abandoned frame),
 - ``16 * H(own)`` otherwise.
 
 The pixel's own row and the row above carry their classes as decided in the
@@ -423,7 +429,7 @@ Switch to clk_osc
 -----------------
 
 When ``rate_sel`` falls, the core sees it through its own synchronizer, drops
-``host_ready`` and one cycle later clears ``vid_hold``. The vid leg then turns
+``host_ready`` and clears ``vid_hold`` on the same edge. The vid leg then turns
 off in a clk_vid low phase and the osc leg starts after its synchronizers. The
 core therefore takes no host word on a clk_osc edge, and no word is offered
 while clk_vid leaves. The switch takes about four clk_vid cycles and 2.5 clk_osc
@@ -461,11 +467,14 @@ cycles, the detector
 
 The osc leg starts after its synchronizers, so the host guard and the kill
 are in place before the first clk_osc edge reaches the core. The core sees the
-loss through its synchronizer, abandons the frame in progress and sets
-``STATUS.abandon_loss``. When the counter bit has changed twice the
+loss through its synchronizer, abandons a host frame in progress and sets
+``STATUS.abandon_loss``. A readback frame goes on, since clk_vid normally
+stops in low-rate mode. When the counter bit has changed twice the
 loss clears, and the kill is released only once the vid leg's enable is seen
 low, because the clock gate's latch has then taken the low enable. A switch
-back to clk_vid then follows ``rate_sel`` as above.
+back to clk_vid then follows ``rate_sel`` as above, and clk_core runs from
+clk_vid again within 12 clk_osc cycles of clk_vid's restart with ``rate_sel``
+high, or of ``rate_sel``'s rise if that is later.
 
 A clk_vid that restarts within about one gate delay of the detector's edge can
 still give one short pulse on the vid leg, because no circuit can order a
