@@ -107,7 +107,7 @@ held against the plan as written and are fixed in the specification.
    * - S1
      - clk_vid stops in its high phase with the vid leg on. The clock gate's latch stays closed, so the leg and clk_core stay high for good
      - serious
-     - kill input on the vid leg after its clock gate, driven by the loss detector before the osc leg starts and released only with the leg's enable seen low
+     - block input on the vid leg after its clock gate, set by the loss detector before the osc leg starts and released only with the leg's enable seen low
      - clock unit test with clk_vid stopped high and low; bench clk_vid stop run
    * - S2
      - A short low pulse on ``rate_sel`` turns the vid leg off, and the vid leg waits for a core that has no clock

@@ -269,10 +269,11 @@ asserted alone (the specification, Resets):
 
 - ``rst_vid_n`` clears the bus pipe; ``bus_out`` is 0 until the fourth
   clk_vid edge after the release, which loads ``bus_in`` of the third.
-- ``rst_core_n`` stops clk_core in its low phase and clears the core and the
-  region map; ``host_ready``, ``rb_ready`` and ``px_valid`` are 0 during the
-  reset and during the tracker sweep after it. The ring keeps its registers
-  and sends the configuration again.
+- ``rst_core_n`` stops clk_core in its low phase, also with clk_vid stopped
+  high, and clears the core and the region map; ``host_ready``, ``rb_ready``
+  and ``px_valid`` are 0 during the reset and during the tracker sweep after
+  it. The ring keeps its registers and sends the configuration again, so the
+  core holds it before any port opens.
 - ``rst_ring_n`` sets the registers to their defaults and drops ring bytes;
   ``ring_out_valid`` is 0. The core keeps its configuration until the ring
   sends the defaults after the release.

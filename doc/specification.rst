@@ -398,9 +398,10 @@ Clock switch
 clk_core is the NAND-NAND form of the AND-OR clock switch. Each leg has two
 negative-edge synchronizer flops and a clock-gate cell, so that an enable
 change or a reset takes effect only in the leg's low phase and never cuts a
-phase. The vid leg has a second NAND input after its clock gate, the kill
-input, which the loss detector drives. The two legs use the same cells, so
-rise and fall pass through matched inverting pairs.
+phase. The vid leg has a second NAND input after its clock gate, the block,
+which the loss detector sets after a loss and after a core reset. The two
+legs use the same cells, so rise and fall pass through matched inverting
+pairs.
 
 .. list-table:: Leg requests
    :header-rows: 1
@@ -460,17 +461,17 @@ which changes every 32 ns. When that bit has not changed for two clk_osc
 cycles, the detector
 
 1. clears ``host_ready`` and the core's host enable asynchronously,
-2. clears the vid leg's enable flops and, one clk_osc cycle later, asserts the
-   kill input, which forces the vid leg low even if clk_vid stopped in its
-   high phase with the clock gate's latch closed,
+2. clears the vid leg's enable flops and, one clk_osc cycle later, sets the
+   vid leg's block, which forces the leg's output low even if clk_vid stopped
+   in its high phase with the clock gate's latch closed,
 3. requests the osc leg whatever ``rate_sel`` says.
 
-The osc leg starts after its synchronizers, so the host guard and the kill
+The osc leg starts after its synchronizers, so the host guard and the block
 are in place before the first clk_osc edge reaches the core. The core sees the
 loss through its synchronizer, abandons a host frame in progress and sets
 ``STATUS.abandon_loss``. A readback frame goes on, since clk_vid normally
 stops in low-rate mode. When the counter bit has changed twice the
-loss clears, and the kill is released only once the vid leg's enable is seen
+loss clears, and the block is released only once the vid leg's enable is seen
 low, because the clock gate's latch has then taken the low enable. A switch
 back to clk_vid then follows ``rate_sel`` as above, and clk_core runs from
 clk_vid again within 12 clk_osc cycles of clk_vid's restart with ``rate_sel``
@@ -485,10 +486,19 @@ Core reset
 ----------
 
 ``rst_core_n`` clears both legs' enable flops, so clk_core stops in the low
-phase of its current source during a core reset. After release the selected
-leg starts through its synchronizers, and the core's own reset synchronizer
-releases two clk_core cycles later. With clk_vid absent at power-up the
-detector selects clk_osc, so clk_core starts in every case.
+phase of its current source during a core reset, and the osc leg stays off
+until the release. The clock gate's latch of the vid leg keeps a high enable
+for as long as clk_vid stays high, so the reset leaves the vid leg's block as
+it is, and sets it at the third falling clk_osc edge after the reset is
+asserted. A clk_vid that stops high during the reset then holds clk_core high
+for at most three clk_osc cycles, a phase far longer than 4 ns, and one that
+stopped before the reset has already set the block through the loss. The
+block is released as after a loss, once the vid leg's enable is seen low
+after the release, and the osc leg's grant to the vid leg waits for that.
+After release the selected leg starts through its synchronizers, and the
+core's own reset synchronizer releases two clk_core cycles later. With
+clk_vid absent at power-up, or stopped across the reset, the detector
+selects clk_osc, so clk_core starts in every case.
 
 Test mode
 ---------
@@ -528,7 +538,7 @@ released through a synchronizer on its own clock.
      - unaffected
    * - ``rst_core_n``
      - clk_core stops, every core register and the region map cleared, frame in progress abandoned at input and output
-     - the ring keeps its registers, its status shows the core in reset, and it sends the configuration again, which the core loads during its tracker sweep
+     - the ring keeps its registers, its status shows the core in reset, and it sends the configuration again and again while its status shows the core in reset or in its tracker sweep, so the core holds it before any port opens after the last of any number of core resets
    * - ``rst_ring_n``
      - registers to defaults, ring bytes dropped, ``ring_out_valid`` is 0
      - the core keeps its configuration until the ring sends the defaults after release

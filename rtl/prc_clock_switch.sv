@@ -10,6 +10,7 @@ module prc_clock_switch (
   input  logic vid_hold,
   input  logic vid_lost,
   input  logic vid_kill,
+  input  logic vid_block,
   input  logic scan_en,
   output logic clk_switch,
   output logic vid_on,
@@ -39,7 +40,7 @@ module prc_clock_switch (
   logic osc_grant;
   logic osc_want;
   logic osc_enable;
-  logic vid_kill_n;
+  logic vid_block_n;
   logic gclk_vid;
   logic gclk_osc;
   logic leg_vid_n;
@@ -107,7 +108,7 @@ module prc_clock_switch (
     end else begin
       osc_ack_q <= osc_ack_meta;
       osc_request_q <= osc_request_meta;
-      osc_grant <= !vid_lost & !vid_kill & !osc_ack_q & (osc_grant | !osc_request_q);
+      osc_grant <= !vid_lost & !vid_block & !osc_ack_q & (osc_grant | !osc_request_q);
     end
   end
 
@@ -129,11 +130,11 @@ module prc_clock_switch (
     .gated_clk(gclk_osc)
   );
 
-  assign vid_kill_n = !vid_kill;
+  assign vid_block_n = !vid_block;
 
   prc_cell_nand2 u_vid_nand (
     .a(gclk_vid),
-    .b(vid_kill_n),
+    .b(vid_block_n),
     .y(leg_vid_n)
   );
 

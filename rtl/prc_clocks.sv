@@ -32,6 +32,7 @@ module prc_clocks (
   logic osc_rst_n;
   logic vid_lost;
   logic vid_kill;
+  logic vid_block;
   logic vid_on;
   logic vid_idle;
 
@@ -101,7 +102,8 @@ module prc_clocks (
     .osc_rst_n(osc_rst_n),
     .vid_idle(vid_idle),
     .vid_lost(vid_lost),
-    .vid_kill(vid_kill)
+    .vid_kill(vid_kill),
+    .vid_block(vid_block)
   );
 
   prc_clock_switch u_switch (
@@ -116,6 +118,7 @@ module prc_clocks (
     .vid_hold(vid_hold),
     .vid_lost(vid_lost),
     .vid_kill(vid_kill),
+    .vid_block(vid_block),
     .scan_en(scan_en),
     .clk_switch(clk_switch),
     .vid_on(vid_on),

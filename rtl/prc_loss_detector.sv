@@ -5,7 +5,8 @@ module prc_loss_detector (
   input  logic osc_rst_n,
   input  logic vid_idle,
   output logic vid_lost,
-  output logic vid_kill
+  output logic vid_kill,
+  output logic vid_block
 );
 
   logic [2:0] vid_count;
@@ -16,6 +17,7 @@ module prc_loss_detector (
   logic [1:0] quiet_count;
   logic       alive;
   logic       idle_seen;
+  logic       reset_seen;
 
   // Bit 2 changes every 32 ns, longer than an osc cycle and shorter than
   // two, so a running clk_vid never leaves two osc cycles without a change.
@@ -74,6 +76,24 @@ module prc_loss_detector (
       // loss, because only then has the clock gate's latch taken the low
       vid_kill <= vid_lost | (vid_kill & !idle_seen);
     end
+  end
+
+  // core reset seen two osc edges after it is asserted
+  prc_sync u_reset_sync (
+    .clk(clk_osc_fall),
+    .rst_n(1'b1),
+    .d(!osc_rst_n),
+    .q(reset_seen)
+  );
+
+  // The block holds the vid leg's output low like the kill, and also through
+  // a core reset until the leg reports its enable low after it. A core reset
+  // clears the leg's flops but not its gate's latch, which keeps a high
+  // enable while clk_vid stays high. The block has no reset of its own, so a
+  // reset can't release it, and it is set only two osc edges after the reset,
+  // when any clk_vid phase it ends has lasted far longer than 4 ns.
+  always_ff @(posedge clk_osc_fall) begin
+    vid_block <= vid_lost | reset_seen | (vid_block & !idle_seen);
   end
 
 endmodule

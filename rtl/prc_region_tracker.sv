@@ -382,8 +382,12 @@ module prc_region_tracker
   assign decision_write = port_write & (port_enable != 2'b00) & !port_all;
 
   // tile_done is one cycle after the pins, so a write at most six cycles after it leaves the entry
-  // readable at most eight cycles after the tile's last word at the pins
-  decision_in_time: assert property (@(posedge clk) disable iff (!rst_n) $past(tile_done, 6) |-> (decision_write || $past(decision_write, 1) || $past(decision_write, 2) || $past(decision_write, 3) || $past(decision_write, 4) || $past(decision_write, 5)));
+  // readable at most eight cycles after the tile's last word at the pins. A reset inside the window
+  // clears the pipeline, and the release edges of the reset synchronizer sample rst_n low, so a
+  // window that holds a reset is not judged.
+  decision_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(tile_done, 6) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5) && $past(rst_n, 6)
+    |-> (decision_write || $past(decision_write, 1) || $past(decision_write, 2) || $past(decision_write, 3) || $past(decision_write, 4) || $past(decision_write, 5)));
 
   // row reads finish long before the row's first decision
   assert property (@(posedge clk) disable iff (!rst_n) decide_valid |-> !read_pending);

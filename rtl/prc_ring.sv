@@ -71,7 +71,6 @@ module prc_ring
   logic [5:0]  sticky_q;
   logic [31:0] frames_q;
   logic [2:0]  live;
-  logic        core_busy_last;
 
   // crossings, ring side
   logic        cfg_dirty_q;
@@ -119,7 +118,6 @@ module prc_ring
   logic gt_accept;
   logic gt_overrun;
   logic status_take;
-  logic core_busy_edge;
 
   assign write_frame_rows = reg_write & (reg_addr == REG_FRAME_ROWS);
   assign write_age_t = reg_write & (reg_addr == REG_AGE_T);
@@ -135,10 +133,6 @@ module prc_ring
   assign gt_accept = (write_gt_wdata | write_gt_rreq) & !gt_pending_q;
   assign gt_overrun = (write_gt_wdata | write_gt_rreq) & gt_pending_q;
   assign status_take = status_req_seen & !status_ack_q;
-  // the configuration goes to the core when it enters a reset, so that it is
-  // loaded during the tracker sweep before any port opens, and again when it
-  // leaves the sweep
-  assign core_busy_edge = core_busy_last ^ live[2];
 
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
@@ -178,9 +172,7 @@ module prc_ring
       sticky_q <= '0;
       frames_q <= '0;
       status_ack_q <= 1'b0;
-      core_busy_last <= 1'b0;
     end else begin
-      core_busy_last <= live[2];
       status_ack_q <= status_req_seen;
       if (status_take) begin
         frames_q <= status_hold_frames;
@@ -229,7 +221,10 @@ module prc_ring
     endcase
   end
 
-  // configuration to the core, sent again after either reset
+  // configuration to the core, sent after a ring reset and again and again
+  // while the core is in reset or in its tracker sweep. A core reset clears
+  // the core's copy and may come while a copy is on its way, so copies keep
+  // coming until the sweep that opens the ports has ended.
   assign cfg_start = cfg_dirty_q & cfg_ready;
 
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
@@ -240,7 +235,7 @@ module prc_ring
       cfg_hold_class_w <= {DEFAULT_W3, DEFAULT_W2, DEFAULT_W1, DEFAULT_W0};
       cfg_hold_gt_open <= 1'b0;
     end else begin
-      cfg_dirty_q <= write_frame_rows | write_age_t | write_class_w | write_gt_ctrl | core_busy_edge | (cfg_dirty_q & !cfg_start);
+      cfg_dirty_q <= write_frame_rows | write_age_t | write_class_w | write_gt_ctrl | live[2] | (cfg_dirty_q & !cfg_start);
       if (cfg_start) begin
         cfg_hold_frame_rows <= frame_rows_q;
         cfg_hold_age_t <= age_t_q;

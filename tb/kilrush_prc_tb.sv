@@ -343,6 +343,8 @@ module kilrush_prc_tb;
   always @(posedge clk_core_rb) begin
     logic [40:0] word;
     rb_taken = 1'b0;
+    if (core_armed && core_reset_active)
+      fail("clk_core_rb rose during a core reset");
     if (armed) begin
       if (rb_ready !== 1'b0 && rb_ready !== 1'b1)
         fail("rb_ready is unknown");
@@ -945,19 +947,28 @@ module kilrush_prc_tb;
     rb_enable = !rate_sel;
   endtask
 
+  realtime core_reset_start = 0.0;
   realtime core_reset_end = 0.0;
 
-  task automatic core_reset(real hold_ns);
+  task automatic core_reset(real hold_ns, bit flush = 1'b1);
     core_reset_active = 1'b1;
+    core_reset_start = $realtime;
     rst_core_n = 1'b0;
     model.reset_core();
     core_source = 0;
-    host_flush = 1'b1;
-    rb_flush = 1'b1;
+    if (flush) begin
+      host_flush = 1'b1;
+      rb_flush = 1'b1;
+    end
     #(hold_ns);
     rst_core_n = 1'b1;
     core_reset_active = 1'b0;
     core_reset_end = $realtime;
+  endtask
+
+  task automatic check_core_low(string when);
+    if (clk_core_px !== 1'b0 || clk_core_rb !== 1'b0)
+      fail($sformatf("clk_core_px %b and clk_core_rb %b %s", clk_core_px, clk_core_rb, when));
   endtask
 
   // background ring traffic
@@ -1297,14 +1308,108 @@ module kilrush_prc_tb;
     wait_until_drained(100000.0);
     check_tiles(2);
     check_status(4'b0010, 4'b1111);
+
+    decision_resets();
+    second_reset_in_sweep();
   endtask
 
-  task automatic stop_vid(bit high_phase);
+  localparam int TILE_ZERO_WORDS = (TILE_LINES - 1) * LINE_WORDS + TILE_WORDS;
+
+  // the content stays the same, so a tile left in the map would not refresh
+  task automatic decision_resets();
+    logic [31:0] value;
+    int delays [5];
+    int pick;
+    int swap;
+    int first;
+    realtime start;
+    stage("core resets 0 to 4 cycles after the last word of tile 0");
+    for (int i = 0; i < 5; i++)
+      delays[i] = i;
+    for (int i = 4; i > 0; i--) begin
+      pick = $urandom_range(i);
+      swap = delays[i];
+      delays[i] = delays[pick];
+      delays[pick] = swap;
+    end
+    $display("core reset delays after tile 0 in cycles: %0d %0d %0d %0d %0d",
+             delays[0], delays[1], delays[2], delays[3], delays[4]);
+    ring_write(ADDR_TRK_ADDR, 32'd0);
+
+    for (int attempt = 0; attempt <= 5; attempt++) begin
+      first = host_accepted;
+      enqueue_frame(HOST, 1);
+      start = $realtime;
+      while (host_accepted == first) begin
+        @(posedge clk_ring);
+        if ($realtime - start > 20000.0)
+          fail("host_ready stays low after a core reset");
+      end
+      if (attempt > 0) begin
+        ring_write(ADDR_TRK_RREQ, 32'h0);
+        #1000.0;
+        ring_read(ADDR_TRK_RDATA, value);
+        if (host_accepted - first >= TILE_ZERO_WORDS)
+          fail("bench: tile 0 decided before its tracker read");
+      end
+      if (attempt == 5)
+        break;
+
+      while (host_accepted - first < TILE_ZERO_WORDS) begin
+        @(posedge clk_vid);
+        #0.1;
+      end
+      repeat (delays[attempt]) @(posedge clk_core_px);
+      #(random_ns(0.2, 2.0 * vid_half - 0.2));
+      core_reset(500.0);
+      while (host_flush)
+        @(posedge clk_ring);
+    end
+  endtask
+
+  // the first reset comes while a frame drains, the second early in the tracker sweep after it
+  task automatic second_reset_in_sweep();
+    realtime start;
+    real hold;
+    real gap;
+    stage("second core reset in the tracker sweep");
+    start = $realtime;
+    while (host_queue.size() > 0 || model.in_frame || model.drain == null || model.out_line < 1) begin
+      @(posedge clk_ring);
+      if ($realtime - start > 100000.0)
+        fail("bench: no frame drains");
+    end
+    #(random_ns(0.0, 1000.0));
+    hold = random_ns(2050.0, 2150.0);
+    fork
+      core_reset(hold);
+      begin
+        while (host_flush)
+          @(posedge clk_vid);
+        enqueue_frame(HOST, 1);
+        enqueue_stray(HOST, TILE_LINES * LINE_WORDS);
+      end
+    join
+    gap = random_ns(2.5, 4.5);
+    $display("second core reset %0.2f clk_ring cycles after the first", gap);
+    #(gap * 2.0 * ring_half);
+    core_reset(70.0, 1'b0);
+    host_watch_reset = 1'b1;
+    while (host_watch_reset) begin
+      @(posedge clk_ring);
+      if ($realtime - core_reset_end > 20000.0)
+        fail("host_ready never rose after the core reset");
+    end
+    wait_until_drained(100000.0);
+    check_status(4'b0010, 4'b1111);
+  endtask
+
+  task automatic stop_vid(bit high_phase, real earliest = 0.3, real latest = 3.5);
     if (high_phase)
       @(posedge clk_vid);
     else
       @(negedge clk_vid);
-    #(random_ns(0.3, 3.5));
+    #(random_ns(earliest, latest));
     loss_start = high_phase ? vid_rise_time : vid_fall_time;
     loss_pending = 1'b1;
     loss_guard_checked = 1'b0;
@@ -1318,6 +1423,10 @@ module kilrush_prc_tb;
 
   task automatic run_vid_stop();
     logic [31:0] value;
+    real hold;
+    real reset_delay;
+    real stop_delay;
+    longint edges;
     configure(1, 32'h0003_0201, 32'h100B_0603);
     load_gain_table();
     wait_core_ready();
@@ -1353,6 +1462,70 @@ module kilrush_prc_tb;
     evolve(30);
     enqueue_frame(HOST, 1);
     wait_until_drained(400000.0);
+
+    stage("core reset while clk_vid is lost");
+    osc_half = real'($urandom_range(13158, 11905)) / 1000.0;
+    stop_vid(1'b1, 0.2, 3.8);
+    wait_source(SOURCE_OSC, 1000.0);
+    if (!loss_guard_checked)
+      fail("no clk_osc edge checked after clk_vid stopped");
+    #(random_ns(1000.0, 3000.0));
+    @(posedge clk_osc);
+    #(random_ns(0.05, 2.0 * osc_half - 0.05));
+    hold = random_ns(200.0, 1000.0);
+    fork
+      core_reset(hold);
+      begin
+        if (clk_osc)
+          @(negedge clk_osc);
+        #0.1;
+        check_core_low("after the first clk_osc fall in a core reset");
+        #(hold - ($realtime - core_reset_start) - 0.1);
+        check_core_low("at the end of a core reset");
+      end
+    join
+    wait_source(SOURCE_OSC, 3000.0);
+    edges = sink_cycles;
+    #(20.0 * osc_half);
+    if (sink_cycles - edges < 8)
+      fail("clk_core_px stops after a core reset while clk_vid is lost");
+    changes_allowed = 1'b1;
+    restart_vid();
+    wait_source(SOURCE_VID, 3000.0);
+    changes_allowed = 1'b0;
+
+    stage("clk_vid stops high in a core reset");
+    @(posedge clk_vid);
+    reset_delay = random_ns(0.2, 1.5);
+    stop_delay = random_ns(1.7, 3.8);
+    hold = random_ns(300.0, 1000.0);
+    #(reset_delay);
+    fork
+      core_reset(hold);
+      begin
+        #(stop_delay - reset_delay);
+        loss_start = vid_rise_time;
+        loss_pending = 1'b1;
+        vid_run = 1'b0;
+        while (clk_core_px !== 1'b0 || clk_core_rb !== 1'b0) begin
+          #0.5;
+          if ($realtime - loss_start > 6.0 * 2.0 * osc_half)
+            fail($sformatf("clk_core_px %b and clk_core_rb %b %0.1f ns after the last clk_vid edge, clk_vid stopped high in a core reset",
+                           clk_core_px, clk_core_rb, $realtime - loss_start));
+        end
+        $display("clk_vid stopped high in a core reset: clk_core_px low %0.2f clk_osc cycles after the reset",
+                 (core_edge_time - core_reset_start) / (2.0 * osc_half));
+        #(hold - ($realtime - core_reset_start) - 0.1);
+        check_core_low("at the end of a core reset");
+      end
+    join
+    wait_source(SOURCE_OSC, 3000.0);
+    loss_pending = 1'b0;
+    changes_allowed = 1'b1;
+    restart_vid();
+    wait_source(SOURCE_VID, 3000.0);
+    changes_allowed = 1'b0;
+    osc_half = 12.5;
 
     stage("clk_vid stops during a switch to clk_osc");
     evolve(30);
@@ -1426,11 +1599,14 @@ module kilrush_prc_tb;
     wait_input_line(TILE_LINES + 1, 100000.0);
     #(random_ns(0.0, 40.0));
     core_reset(random_ns(800.0, 1200.0));
+    #(random_ns(10.0, 60.0) * 2.0 * ring_half);
+    core_reset(70.0, 1'b0);
     while (host_flush)
       @(posedge clk_ring);
     wait_frames_output(px_frames_seen + 1, 200000.0);
     feed_host = 1'b0;
     feed_rb = 1'b0;
+    enqueue_stray(HOST, TILE_WORDS);
     wait_until_drained(400000.0);
     check_status(4'b0010, 4'b1111);
   endtask

@@ -1,4 +1,6 @@
 -timescale 1ns/1ps
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 rtl/prc_pkg.sv
 rtl/prc_cell_nand2.sv
 rtl/prc_cell_inv.sv
