@@ -22,7 +22,7 @@ include tools/pnr.mk
 include tools/equivalence.mk
 include tools/checks.mk
 
-.PHONY: all floorplan place timing power-sources picture doc-picture check-floorplan \
+.PHONY: all floorplan place timing power-sources picture doc-picture check-floorplan density \
   check-floorplan-fails early cts route route-check gds views views-update corners fill-timing handoff clock-report clock-judge clock-report-fails clock-tree-report signoff ci \
   clean-flow FORCE
 .DELETE_ON_ERROR:
@@ -358,16 +358,25 @@ ci:
 
 # the whole level from a clean flow folder to GDS, the sign-off command on it, then the
 # project's own checks on the same layout, the final netlist's equivalence with the RTL
-# included. SIGNOFF_ARGS=--record writes runs/signoff.csv from this run.
+# included, and beside them the kit's density rules on the same GDS. SIGNOFF_ARGS=--record
+# writes runs/signoff.csv from this run.
 SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(FLOW_OUT)
 	$(MAKE) gds views power-sources
 	@status=0; \
+	$(MAKE) --no-print-directory density > $(FLOW_OUT)/density.log 2>&1 & density=$$!; \
 	taskset -c $(PNR_CPUS) signoff run -j $(PNR_THREADS) $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k clock-report check-floorplan route-check reset-sim scan-sim unit-sim || status=1; \
 	$(MAKE) equivalence EQUIV_NETLIST=$(FLOW_OUT)/final.v || status=1; \
+	wait $$density || status=1; \
+	cat $(FLOW_OUT)/density.log; \
 	exit $$status
+
+# the kit's density rules on the filled GDS, in a configuration of their own, since the
+# block's sign-off leaves them to the chip; TopMetal2's global density stays open there
+density: $(FLOW_OUT)/final.gds
+	taskset -c $(PNR_CPUS) signoff run -j 2 signoff/kilrush_prc_density.toml --only drc -D final=$(FLOW_OUT)/final
 
 clean-flow:
 	rm -rf $(FLOW_OUT)
