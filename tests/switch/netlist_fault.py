@@ -9,6 +9,8 @@ import sys
 FAULTS = {
     # loss detector's kill input never reaches the vid leg
     "kill": ("u_clocks.u_switch.u_vid_nand.u_cell", "B", "1'b1"),
+    # a core reset never sets the vid leg's block
+    "reset_block": ("u_clocks.u_loss.u_reset_sync.stage1_q$", "D", "1'b0"),
     # vid leg requested by vid_hold alone
     "vid_request": ("u_clocks.u_switch.vid_rate_meta$", "D", "1'b0"),
     # host_ready cleared by the core reset alone, not by a clk_vid loss
@@ -17,8 +19,9 @@ FAULTS = {
 
 
 def instance(text, prefix):
-    pattern = re.compile(r"\\" + re.escape(prefix) + r"\S*\s+\((.*?)\);", re.S)
-    found = list(pattern.finditer(text))
+    # a flop without a reset has a tie cell named after it, which is left out
+    pattern = re.compile(r"(\S+)\s+\\" + re.escape(prefix) + r"\S*\s+\((.*?)\);", re.S)
+    found = [match for match in pattern.finditer(text) if not match.group(1).startswith("sg13g2_tie")]
     if len(found) != 1:
         sys.exit(f"{len(found)} instances named {prefix}* in the netlist")
     return found[0]
@@ -37,7 +40,7 @@ def main():
 
     if isinstance(source, tuple):
         other = instance(text, source[0])
-        net = connection(source[1]).search(other.group(1))
+        net = connection(source[1]).search(other.group(2))
         if not net:
             sys.exit(f"{source[0]}* has no pin {source[1]}")
         source = net.group(1).strip()
@@ -45,12 +48,12 @@ def main():
             source += " "
 
     target = instance(text, prefix)
-    body, count = connection(pin).subn(lambda match: f".{pin}({source})", target.group(1))
+    body, count = connection(pin).subn(lambda match: f".{pin}({source})", target.group(2))
     if count != 1:
         sys.exit(f"{prefix}* has no pin {pin}")
     print(f"{fault}: {prefix}* pin {pin} now connects to {source.strip()}")
     with open(out, "w") as stream:
-        stream.write(text[:target.start(1)] + body + text[target.end(1):])
+        stream.write(text[:target.start(2)] + body + text[target.end(2):])
 
 
 if __name__ == "__main__":
