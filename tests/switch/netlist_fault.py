@@ -9,8 +9,8 @@ import sys
 FAULTS = {
     # loss detector's kill input never reaches the vid leg
     "kill": ("u_clocks.u_switch.u_vid_nand.u_cell", "B", "1'b1"),
-    # a core reset never sets the vid leg's block
-    "reset_block": ("u_clocks.u_loss.u_reset_sync.stage1_q$", "D", "1'b0"),
+    # the vid leg's block cleared by a core reset, as the kill is
+    "block_reset": ("u_clocks.u_loss.vid_block$", "RESET_B", ("u_clocks.u_loss.vid_kill$", "RESET_B")),
     # vid leg requested by vid_hold alone
     "vid_request": ("u_clocks.u_switch.vid_rate_meta$", "D", "1'b0"),
     # host_ready cleared by the core reset alone, not by a clk_vid loss
