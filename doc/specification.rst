@@ -718,7 +718,7 @@ outline's layouts stay in the run records as history.
 RTL freeze
 ----------
 
-The RTL is frozen at commit bc24678, the last change to the RTL sources. A
+The RTL is frozen at commit 906db38, the last change to the RTL sources. A
 later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit message and in the run records.
 

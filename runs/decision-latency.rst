@@ -27,6 +27,13 @@ the RTL in every simulation.
      - 5 cycles
      - 8
 
+The run was repeated at commit 906db38, whose RTL mends the core reset
+faults (core reset faults record), in the four-state simulator at three
+lanes: 2,867 decisions, the longest 5 cycles. The assertion now leaves out a
+window that holds a core reset, in which the cleared pipeline makes no
+write, and the top-level testbench resets the core 0 to 4 cycles after a
+tile's last word without firing it.
+
 The run covers host and readback frames, back-pressure on both ports, short
 frames, a rate-switch abandon, a clk_vid loss and a core reset in mid-frame.
 The five cycles are the input register, the running CRC register, the

@@ -7,7 +7,10 @@ fill rules. The sign-off configuration judged the kit's density rules
 release 1.1 on it leaves them to the chip (``density = false``), because
 the chip's TopMetal2 straps and fill lie over the block and set every
 window's density. The main rules of the kit's deck still judge every fill
-shape, and LVS still finds any short through fill. The flow merges the GDS
+shape, and LVS still finds any short through fill. From release 1.3 on the
+density rules are judged again by the sign-off command, in a configuration
+of their own (``signoff/kilrush_prc_density.toml``, ``make density``), which
+``make signoff`` runs beside the block's sign-off on the same GDS. The flow merges the GDS
 (``merged.gds``) and ``flow/metal_fill.py`` then draws the fill into
 ``final.gds``, on the kit's filler datatype (22) in the top cell.
 
@@ -396,14 +399,68 @@ The clock report on the extraction with fill (nominal RC) met every target:
 The fill takes 0.02 ns of the clk_core skew margin, which leaves 0.008 ns of
 the 0.6 ns target in low_rate.
 
+Density of the repaired layout
+------------------------------
+
+Release 1.2 added spare cell groups, clock slot cells and a new clock tree,
+and the RTL of commit 906db38 changed the layout again, so the fill was
+redrawn by the same script and the density rules were judged on the new GDS
+with the sign-off command (``signoff run
+signoff/kilrush_prc_density.toml --only drc``). On the GDS of the layout of
+commit fee6575 (routed DEF sha256 ab56eadd7d63, 41 min on two CPUs), the
+kit's main rules passed and, of the density rules, only TM2.c failed:
+
+::
+
+   FAIL  drc          3 of 4 items passed, 2443 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1452.00, 968.00) in kilrush_prc
+
+.. list-table:: Global density, layout of fee6575, kit's density deck
+   :header-rows: 1
+
+   * - Layer
+     - Rule
+     - Density
+   * - Activ
+     - 35 to 55%
+     - 37.46%
+   * - GatPoly
+     - at least 15%
+     - 18.77%
+   * - Metal1
+     - 35 to 60%
+     - 39.81%
+   * - Metal2
+     - 35 to 60%
+     - 38.38%
+   * - Metal3
+     - 35 to 60%
+     - 38.35%
+   * - Metal4
+     - 35 to 60%
+     - 35.57%
+   * - Metal5
+     - 35 to 60%
+     - 39.67%
+   * - TopMetal1
+     - 25 to 70%
+     - 33.82%
+   * - TopMetal2
+     - 25 to 70%
+     - 0.00% (TM2.c, pending)
+
+Every 800 um window rule of Metal1 to TopMetal1 passed, so the fill needed
+no change. TM2.c stands on the pending list under the density
+configuration, because TopMetal2 is the chip's layer. The layout of commit
+e6e18f4 differs from fee6575's by three buffers and their nets, and the
+fourteenth sign-off record gives the density run on its GDS. Metal4 is the
+layer nearest its global limit, 0.57 points over 35%.
+
 What stays open
 ---------------
 
-The kit's density rules are judged on the chip from release 1.1 on. The
-block's own figures, measured with the kit's density deck on the seventh
-whole run's GDS (layout of a355eb0), are in the free-space fill table
-above: every layer from Activ to TopMetal1 meets the global and 800 um
-window rules inside the block. What the chip's fill must add:
+The block's own density meets every global and 800 um window rule from
+Activ to TopMetal1 (above). What the chip's fill must add:
 
 - TopMetal2 over the block, which is the chip's layer. The block draws
   nothing there, and the chip's supply straps and TopMetal2 fill must bring

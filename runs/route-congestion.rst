@@ -405,3 +405,16 @@ recorded since the clock balance, none has been free of overflow, and each
 left one or two tracks over capacity at one to ten gcells, in a different place each
 time. The overflow stays on the pending list with 1 gcell; detailed routing
 ends with no violation on every one of these runs.
+
+With the mended RTL
+-------------------
+
+The RTL of commit 906db38 (core reset faults record) adds a few flops to the
+clock switch and takes two from the register ring, and the flow at 8 threads
+places and routes it afresh. Its first global route again ends with 1 gcell
+one track over capacity, now at the north-east corner of the south-west
+stack (x 792 um, y 698 um, vertical, capacity 14), where the read data of
+the stack's macros turns north beside it; the routability-driven attempt
+above had two tracks over at the same gcell. The pending row gives the new
+place. The ECO round on the routed wires of commit e6e18f4 does not change
+the first global route. Detailed routing ends with no violation.

@@ -11,18 +11,17 @@ plan review added the switch hazards (kilrush-prc design review, R5, R6, R9
 and S1 to S3), and the specification limits the tile decision to 8 core
 cycles, with a running CRC that takes a new word every cycle (Tile
 signature). This record gives these results on the RTL, on the synthesized
-netlist and on the closing layout, that of commit a355eb0, which the flow
-rebuilds unchanged from every later commit with the same design, constraints
-and layout settings.
+netlist and on the layout of commit e6e18f4, whose RTL is the one frozen at
+906db38 with the core reset faults mended (core reset faults record), and
+which the flow rebuilds unchanged from every later commit with the same
+design, constraints and layout settings.
 
-The RTL and synthesized netlist runs were made at commit 96e8e6a and the
-routed runs at commit 1a9d86c, whose flow is that of a355eb0, with the
-scripts named under Commands. The
-RTL has not changed since the freeze (bc24678), so the synthesized netlist is
-the same file in both. The testbench has gained two checks since (2309dc9),
-in runs that this record does not use. Layout runs rewrite the build tree
-while they go on, so each netlist, DEF and SPEF was copied out of it with its
-time before use.
+The RTL and netlist runs were made at commits fee6575 and 6313760, the
+timing runs at 6313760, with the scripts named under Commands, and the
+testbench of 906db38, whose ``vid_stop`` run also resets the core with
+clk_vid stopped high. The synthesized netlist is the same file in both. Layout
+runs rewrite the build tree while they go on, so each netlist, DEF and SPEF
+was copied out of it with its time before use.
 
 .. list-table:: Designs under test
    :header-rows: 1
@@ -37,16 +36,16 @@ time before use.
      - 
    * - Synthesized netlist
      - synthesis of that RTL, ``build/synth/kilrush_prc.v``
-     - 2026-12-22 17:35:44
-     - 1f7dfde2cb76
+     - 2026-12-25 01:57:06
+     - 2b0abbed6f55
    * - Routed netlist
-     - final stage of the flow at a355eb0 from an empty flow folder, ``build/flow/final.v``
-     - 2026-12-23 09:40:34
-     - 6be16417427b
+     - final stage of the flow at e6e18f4, ``build/flow/final.v``
+     - 2026-12-25 03:25:45
+     - 23fe46f613b2
    * - Routed DEF and SPEF
      - the same final stage, ``final.def`` and ``final.spef``
-     - 09:40:31, 09:40:44
-     - f655a93a21de, 067b1a2576e5
+     - 03:25:45, 03:25:49
+     - 5f9cee106a1c, 107bab9d189f
 
 Rate switching in simulation
 ----------------------------
@@ -66,6 +65,9 @@ run was added to it.
    * - clk_vid stopped in its high phase and in its low phase
      - ``vid_stop``
      - clk_core not from clk_osc within 1 us of the stop, a phase under 4 ns, a ``STATUS`` that differs from the reference model
+   * - a core reset during a clk_vid loss, and clk_vid stopping high just after a core reset
+     - ``vid_stop``
+     - a ``clk_core_px`` or ``clk_core_rb`` rise in the reset, either clock high after the first clk_osc fall or at the end of the reset, or not low within six clk_osc cycles of the stop
    * - ``rate_sel`` pulses of 10 to 150 ns both ways
      - ``pulses``
      - after any of 12 low pulses from clk_vid and 12 high pulses from clk_osc (every third 10 to 20 ns, the others 20 to 150 ns), clk_core not on the leg that ``rate_sel`` asks for 600 ns later, or a phase under 4 ns
@@ -95,19 +97,19 @@ PASS``, and ``rate_switch`` must also print both figures.
      - pass
      - pass
      - pass
-     - 3.698
+     - 3.749
      - 4.000
    * - Synthesized netlist
      - pass
      - pass
      - pass
-     - 3.698
+     - 3.749
      - 4.000
    * - Routed netlist
      - pass
      - pass
      - pass
-     - 3.698
+     - 3.749
      - 4.000
    * - Limit
      - 
@@ -119,15 +121,16 @@ PASS``, and ``rate_switch`` must also print both figures.
 The figures are the same on all three, as they must be for equivalent
 designs at zero delay. They differ from the sign-off bench's because
 Verilator draws another random sequence from the same seed
-(``tools/sim_bench.sh rate_switch`` gave 3.780 cycles on the same RTL).
+(``tools/sim_bench.sh rate_switch`` gave 3.705 cycles on the same RTL).
 
 The ``vid_stop`` run also prints how long a loss takes: clk_core_px runs from
-clk_osc at most 4.90 clk_osc cycles after the last clk_vid edge, since the
-detector first waits for two quiet clk_osc cycles. No limit is set on that
-time and the run does not judge it.
+clk_osc at most 6.14 clk_osc cycles after the last clk_vid edge, since the
+detector first waits for two quiet clk_osc cycles, and the run now also
+slows clk_osc to 38 MHz for one loss. No limit is set on that time and the
+run does not judge it.
 
-Each hazard check was seen to fail on a copy of the routed netlist of the
-closing layout with the fix for that hazard taken out by hand (``make -f tools/sim.mk
+Each hazard check was seen to fail on a copy of the routed netlist of
+e6e18f4 with the fix for that hazard taken out by hand (``make -f tools/sim.mk
 switch-sim-fails``, faults listed in ``tests/switch/faults.txt``):
 
 .. list-table:: Hand-made faults in the routed netlist
@@ -137,10 +140,14 @@ switch-sim-fails``, faults listed in ``tests/switch/faults.txt``):
      - Takes out
      - Run
      - Result
-   * - kill input of ``u_vid_nand`` tied high
-     - the kill after a loss (S1)
+   * - block input of ``u_vid_nand`` tied high
+     - the block after a loss (S1) and in a core reset
      - ``vid_stop``
      - ``BENCH FAIL clk_core_px never ran from source 2``: clk_core never moves to clk_osc once clk_vid stops in its high phase
+   * - the block's flop reset with the kill's
+     - the block held through a core reset
+     - ``vid_stop``
+     - ``BENCH FAIL clk_core_rb rose during a core reset``
    * - D of ``vid_rate_meta`` tied low, so that only ``vid_hold`` requests the vid leg
      - ``rate_sel`` as a request of its own (S2)
      - ``pulses``
@@ -150,10 +157,10 @@ switch-sim-fails``, faults listed in ``tests/switch/faults.txt``):
      - ``vid_stop``
      - ``BENCH FAIL host_valid and host_ready high at a clk_core_px edge from clk_osc``
 
-The equivalence proof (below) failed on the first of these copies of the
-third run's netlist, with ``clk_core_px``, ``clk_core_rb`` and the SRAM
-clocks among the points that differ. That proof on a faulty copy was not
-repeated on the closing layout.
+The equivalence proof (below) failed on the first of these copies of an
+earlier layout's netlist (commit 0ac07e1), with ``clk_core_px``,
+``clk_core_rb`` and the SRAM clocks among the points that differ. That proof
+on a faulty copy was not repeated on this layout.
 
 Pulse width with delays
 -----------------------
@@ -175,10 +182,10 @@ one by one as the mode's clock-to-clock bounds are read. The pulse-width
 sessions therefore read each mode without its path exceptions (14 in
 high_rate, 18 in low_rate), which move no clock edge.
 
-Every register and SRAM clock pin of the closing layout meets its own library
-limit with more than 3.4 ns to spare:
+Every register and SRAM clock pin of the layout meets its own library
+limit with more than 3.5 ns to spare:
 
-.. list-table:: Pulse width at every register against its library limit, closing layout
+.. list-table:: Pulse width at every register against its library limit, layout of e6e18f4
    :header-rows: 1
 
    * - Mode, corner
@@ -187,25 +194,25 @@ limit with more than 3.4 ns to spare:
      - Limit (ns)
      - Slack (ns)
    * - high_rate, slow
-     - clock pin of ``u_line_buffer.u_set1_ram1.rdata[22]``, low
-     - 3.868
-     - 0.402
-     - +3.467
+     - clock pin of ``g_lane[2].u_seam.g_row[208].row_gain[20]``, low
+     - 3.920
+     - 0.354
+     - +3.566
    * - high_rate, fast
-     - clock pin of ``u_line_buffer.u_set1_ram1.rdata[22]``, low
-     - 3.927
-     - 0.274
-     - +3.654
+     - clock pin of ``g_lane[2].u_seam.g_row[208].row_gain[20]``, low
+     - 3.951
+     - 0.212
+     - +3.740
    * - low_rate, slow
-     - clock pin of ``u_bus_pipe.stage2_q[134]``, low
-     - 3.919
-     - 0.247
-     - +3.673
+     - clock pin of ``u_bus_pipe.stage2_q[44]``, low
+     - 3.896
+     - 0.244
+     - +3.652
    * - low_rate, fast
-     - clock pin of ``u_bus_pipe.stage2_q[23]``, low
-     - 3.960
-     - 0.092
-     - +3.868
+     - clock pin of ``u_bus_pipe.stage1_q[34]``, low
+     - 3.958
+     - 0.095
+     - +3.863
 
 The switch output and the forwarded clocks have no library limit, so their
 widths are given against 4.0 ns. At the two ports they come from OpenROAD's
@@ -214,7 +221,7 @@ the switch output the width is the shorter of the phase between the two
 early edges and the phase between the two late ones. Taken the same way at
 the ports, this agrees with the tool's check within 0.0001 ns.
 
-.. list-table:: clk_core phases with delays in high_rate, closing layout, in ns, slack against 4.0 ns in brackets
+.. list-table:: clk_core phases with delays in high_rate, layout of e6e18f4, in ns, slack against 4.0 ns in brackets
    :header-rows: 1
 
    * - Point
@@ -223,55 +230,85 @@ the ports, this agrees with the tool's check within 0.0001 ns.
      - High, fast
      - Low, fast
    * - Switch output (``u_switch.u_out_nand``)
-     - 3.961 (-0.039)
-     - 4.036 (+0.036)
-     - 3.987 (-0.013)
-     - 4.012 (+0.012)
+     - 3.953 (-0.047)
+     - 4.042 (+0.042)
+     - 3.985 (-0.015)
+     - 4.015 (+0.015)
    * - ``clk_core_px``
-     - 4.025 (+0.025)
-     - 3.965 (-0.035)
-     - 4.016 (+0.016)
-     - 3.973 (-0.027)
+     - 4.015 (+0.015)
+     - 3.971 (-0.029)
+     - 4.013 (+0.013)
+     - 3.976 (-0.024)
    * - ``clk_core_rb``
-     - 4.061 (+0.061)
-     - 3.924 (-0.076)
-     - 4.031 (+0.031)
-     - 3.958 (-0.042)
+     - 4.055 (+0.055)
+     - 3.927 (-0.073)
+     - 4.027 (+0.027)
+     - 3.959 (-0.041)
    * - Shortest at a register
      - 
-     - 3.849 (-0.151)
+     - 3.852 (-0.148)
      - 
-     - 3.926 (-0.074)
+     - 3.925 (-0.075)
 
 With delays one phase of clk_core in high_rate is shorter than 4.0 ns at
-every point. The switch output loses 0.039 ns of its high phase at the slow
+every point. The switch output loses 0.047 ns of its high phase at the slow
 corner, because falling edges arrive sooner than rising ones and the matched
 NAND pairs hold the difference to that. Behind the trunk and the port buffers
-the loss moves to the low phase: 0.035 ns at ``clk_core_px``, 0.076 ns at
-``clk_core_rb`` and 0.151 ns at the registers. Finding R5 foresaw a loss of
+the loss moves to the low phase: 0.029 ns at ``clk_core_px``, 0.073 ns at
+``clk_core_rb`` and 0.148 ns at the registers (``g_lane[1].u_seam.s2_table_gain[7]``). Finding R5 foresaw a loss of
 0.03 to 0.13 ns in one phase. The specification judges the 4 ns limit without
 delays (Clocking, Minimum phase), so these figures are reported beside the
 check and do not decide it. A timing controller that times against
-``clk_core_px`` sees a low phase of 3.965 ns at the slow corner. In low_rate
+``clk_core_px`` sees a low phase of 3.971 ns at the slow corner. In low_rate
 every phase is at least 11.73 ns. scan_shift was not run, because the switch
 output does not reach clk_core in that mode.
 
-On the third run's layout (commit 0ac07e1) the high phase of ``clk_core_px``
-was the short one, 3.945 ns at the slow corner, with 3.888 ns at the SRAM
-clocks and 3.962 ns at the switch output.
+On release 1.1's layout (commit a355eb0) the low phase of ``clk_core_px``
+was 3.965 ns and that of ``clk_core_rb`` 3.924 ns at the slow corner, and on
+the third run's layout (commit 0ac07e1) the high phase of ``clk_core_px``
+was the short one, 3.945 ns.
+
+The same sessions give the forwarded clocks' rising edge at the ports,
+early and late with the 5% derate, in ns. Release 1.2's layout (commit
+bd5a745) was run through the same sessions for comparison:
+
+.. list-table:: Rising edge of the forwarded clocks at their ports, ns
+   :header-rows: 1
+
+   * - Port, mode, corner
+     - Release 1.2
+     - Layout of e6e18f4
+   * - ``clk_core_px``, high_rate, slow
+     - 1.971 to 2.286
+     - 2.088 to 2.414
+   * - ``clk_core_px``, high_rate, fast
+     - 0.877 to 1.029
+     - 0.931 to 1.090
+   * - ``clk_core_rb``, high_rate, slow
+     - 1.560 to 1.828
+     - 1.576 to 1.844
+   * - ``clk_core_rb``, high_rate, fast
+     - 0.694 to 0.824
+     - 0.706 to 0.838
+   * - ``clk_core_px``, low_rate, slow
+     - 1.949 to 2.263
+     - 2.038 to 2.361
+   * - ``clk_core_rb``, low_rate, slow
+     - 1.538 to 1.805
+     - 1.526 to 1.791
 
 Tile decision and CRC loop
 --------------------------
 
 The front datapath's unit testbench (Tile decision latency) was run again in
-the four-state simulator: 2,867 decisions, the longest 5 cycles from the
-tile's last word at the pins to its region entry being readable, against the
-limit of 8. The latency was not measured on a netlist. It carries to the
-routed netlist of the closing layout through the equivalence proof of that
-netlist with the RTL
+the four-state simulator on the RTL of 906db38: 2,867 decisions, the longest
+5 cycles from the tile's last word at the pins to its region entry being
+readable, against the limit of 8. The latency was not measured on a netlist.
+It carries to the routed netlist of e6e18f4 through the equivalence proof of
+that netlist with the RTL
 (``make -f tools/sim.mk switch-equivalence NETLIST=...``, which runs ``make
 equivalence EQUIV_NETLIST=...`` with its files in the switching folder). The
-proof on the copy of 09:40:34 ended ``EQUIVALENT (exit 0)``, with ``scan_en``
+proof on the copy of 03:25:45 ended ``EQUIVALENT (exit 0)``, with ``scan_en``
 held at 0 and the scan outputs left out. It holds the netlist's outputs and register inputs
 equal to the RTL's for corresponding register states, so the netlist passes
 through the same states in the same cycles as the RTL.
@@ -281,7 +318,7 @@ that a word enters, so its loop must close in one clk_core period. OpenROAD
 on the copied layout, in high_rate at the slow corner with the whole mode
 constraints and the extracted parasitics, gives:
 
-.. list-table:: CRC loop, high_rate, slow corner, closing layout
+.. list-table:: CRC loop, high_rate, slow corner, layout of e6e18f4
    :header-rows: 1
 
    * - Path
@@ -291,31 +328,29 @@ constraints and the extracted parasitics, gives:
      - Required (ns)
      - Slack (ns)
    * - running CRC to running CRC
-     - ``u_tile_crc.crc[2]`` to ``u_tile_crc.crc[29]``
-     - 25
-     - 9.486
-     - 9.991
-     - +0.506
+     - ``u_tile_crc.crc[6]`` to ``u_tile_crc.crc[23]``
+     - 17
+     - 9.352
+     - 10.108
+     - +0.756
    * - tile queue to running CRC
-     - ``u_tile_crc.partial[0]`` to ``u_tile_crc.crc[29]``
-     - 22
-     - 8.942
-     - 9.964
-     - +1.022
+     - ``u_tile_crc.partial[0]`` to ``u_tile_crc.crc[23]``
+     - 17
+     - 9.040
+     - 10.080
+     - +1.041
 
-The loop's data path takes 6.88 ns from the launching clock pin, of which
-0.80 ns is the register's clock to output into six loads. On the third run's
-layout the same loop had +0.956 ns.
+The loop's data path takes 6.64 ns from the launching clock pin, of which
+0.73 ns is the register's clock to output into six loads. On release 1.1's
+layout the loop had +0.506 ns and on release 1.2's +0.451 ns.
 
-The timing checks were seen to fail three times on the copy of the closing
-layout (``make -f tools/sim.mk switch-sta-fails``). Without the SPEF every
+The timing checks were seen to fail three times on the copy of the layout of
+e6e18f4 (``make -f tools/sim.mk switch-sta-fails``). Without the SPEF every
 session stops and names the missing file. With 1 pF added in the SPEF to the
-net into ``crc[0]``, the loop fails by 6.740 ns. With 20 pF added to the
+net into ``crc[0]``, the loop fails by 3.763 ns. With 20 pF added to the
 clock leaf of ``crc[0]``, the low phase at that leaf's registers fails at the
-slow corner, 4.637 ns against a limit of 12.865 ns that the slower slew
-raises, and also at the fast corner and in low_rate. A load of 5 pF, used on
-the third run's layout, did not break the check on the layout of d685331
-(limit 3.24 ns, phase 4.06 ns), so the fault now adds 20 pF.
+slow corner, 4.639 ns against a limit of 12.913 ns that the slower slew
+raises, and also at the fast corner and in low_rate.
 
 Not run
 -------
@@ -326,7 +361,7 @@ Not run
 - The decision latency was not measured on a netlist, only carried by the
   equivalence proof.
 - The typical corner, and scan_shift for the pulse widths.
-- The closing layout's GDS carries metal fill, which the extraction does not
+- The layout's GDS carries metal fill, which the extraction does not
   see (metal fill record), so the phases and the CRC loop above leave out the
   fill's coupling.
 
@@ -335,7 +370,7 @@ Commands
 
 All outputs are in ``/var/cache/kilrush-prc/switch``, outside the build
 tree, and the runs are pinned to CPUs by ``SWITCH_CPUS`` (0 to 5 by default,
-0 to 3 for the closing layout).
+12 to 14 for the layout of e6e18f4).
 ``tools/sim.mk`` is read with ``make -f``.
 
 .. list-table::
@@ -349,16 +384,16 @@ tree, and the runs are pinned to CPUs by ``SWITCH_CPUS`` (0 to 5 by default,
      - not timed
    * - switching runs
      - ``make -f tools/sim.mk switch-sim NETLIST=rtl`` (or a netlist copy)
-     - 6 s on the RTL, 34 s synthesized, 65 s routed
+     - 3 s on the RTL, 27 s synthesized, 35 s routed
    * - hazard checks on faults
      - ``make -f tools/sim.mk switch-sim-fails NETLIST=...``
-     - 9 s
+     - about 1 min for the four faults
    * - pulse width and CRC loop
      - ``make -f tools/sim.mk switch-sta LAYOUT=...``
-     - 4.5 min
+     - 2 min
    * - timing checks on faults
      - ``make -f tools/sim.mk switch-sta-fails LAYOUT=...``
-     - 16 min on four CPUs
+     - 7 min on three CPUs
    * - equivalence
      - ``make -f tools/sim.mk switch-equivalence NETLIST=...``
-     - 47 s, 5 min on a faulty copy
+     - under 1 min, 5 min on a faulty copy of an earlier layout
