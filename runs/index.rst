@@ -220,3 +220,23 @@ reaches the stage that has them.
      - all rules pass, density left to the chip; lvs pass
      - 3.082 mm2
      - signoff-twelfth
+   * - core-reset-layout
+     - fee6575
+     - the mended RTL laid out again; a record run stopped on one pin's capacitance
+     - +0.220 (flow)
+     - 0.000
+     - +0.033 (flow)
+     - 1 gcell at first route, 0 after
+     - router clean; sign-off electrical failed 3 items (one pin, 325.7 fF against 300 fF)
+     - n/a
+     - signoff-thirteenth, core-reset-faults
+   * - signoff-thirteenth
+     - 6313760 (layout of e6e18f4)
+     - ECO loads repaired again on the routed wires, whole sign-off run with --record, SIGNOFF PASS
+     - +0.290
+     - 0.000
+     - +0.054
+     - 1 gcell at first route, 0 after
+     - all rules pass, kit's extra rules included; lvs pass
+     - 3.092 mm2
+     - signoff-thirteenth
