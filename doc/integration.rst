@@ -7,7 +7,7 @@ netlist, extracted parasitics, one SDC for each mode, an abstract LEF and a
 Liberty timing model for each mode at the slow and fast corners, and the pin
 order table. ``make handoff`` builds them all from the checkout and gathers
 them in one folder with a manifest that names each file, its source, its
-checksum and the commit. The block is 2,904 x 1,936 um. Release 1.2 is signed
+checksum and the commit. The block is 2,904 x 1,936 um. Release 1.3 is signed
 off (README, Releases). The last section below lists what stays open on the
 project's own checks and what it means for the chip.
 
@@ -119,15 +119,15 @@ All fill keeps 2 um from the die edge and stays out of the SRAMs on Metal1
 to Metal4, which their obstructions cover. TopMetal1 takes 9 and 5 um
 squares at 3.2 um spacing.
 
-The kit's density rules are judged on the chip, whose TopMetal2 straps and
-fill lie over the block, and the block's sign-off leaves them out. The main
-rules of the kit's deck judge every fill shape, and LVS finds any short
-through fill. The block's own density, measured with the kit's density deck
-on the GDS of the seventh whole sign-off run (layout of commit a355eb0),
-meets every global and 800 um window rule from Activ to TopMetal1 but
-TopMetal2, the chip's layer:
+The block's sign-off leaves the kit's density rules to the chip, whose
+TopMetal2 straps and fill lie over the block. The main rules of the kit's
+deck judge every fill shape, and LVS finds any short through fill. The
+density rules are judged by the sign-off command in a configuration of their
+own (``make density``) on the same GDS. On release 1.3's GDS (layout of commit
+e6e18f4) every global and 800 um window rule from Activ to TopMetal1 passes,
+and only TopMetal2's global rule (TM2.c) fails, on the chip's layer:
 
-.. list-table:: Global density inside the block, layout of a355eb0
+.. list-table:: Global density inside the block, release 1.3
    :header-rows: 1
 
    * - Layer
@@ -135,13 +135,13 @@ TopMetal2, the chip's layer:
      - Density
    * - Activ, GatPoly
      - 35 to 55%, at least 15%
-     - 37.28%, 18.99%
+     - 37.46%, 18.77%
    * - Metal1, Metal2, Metal3
      - 35 to 60%
-     - 39.68%, 38.65%, 38.54%
+     - 39.81%, 38.39%, 38.35%
    * - Metal4, Metal5
      - 35 to 60%
-     - 35.57%, 40.01%
+     - 35.57%, 39.68%
    * - TopMetal1
      - 25 to 70%
      - 33.82%
@@ -154,9 +154,10 @@ and fill must bring the layer to 25 to 70%, and whatever the chip's density
 check finds low in a window that crosses the block's edge, which the block's
 figures do not cover.
 
-The fill adds capacitance that the delivered parasitics leave out. Drawn into
-a copy of the routed database as grounded metal (a bound on floating fill)
-and extracted, it added 6.4% to the capacitance of all nets, more than 12%
+The fill adds capacitance that the delivered parasitics leave out. On
+release 1.1's layout (commit a355eb0), drawn into a copy of the routed
+database as grounded metal (a bound on floating fill) and extracted, it
+added 6.4% to the capacitance of all nets, more than 12%
 to 15.8% of them, and 74 to 79 fF to the largest (metal fill record). Timed
 with it, the worst setup slack at the slow corner stayed positive in every
 mode and within the maximum RC corner's, and hold at the fast corner lost 4
@@ -193,7 +194,7 @@ trunk and the port buffers. At an 8.0 ns period the two phases add up to
 8.0 ns, so any such difference leaves one phase under 4 ns. This is a
 property of the forwarded clocks, not a miss: the timing controller and the
 frame memory must budget the duty-cycle distortion below (rate switching
-record, routed layout of a355eb0, high_rate).
+record, routed layout of e6e18f4, high_rate).
 
 .. list-table:: Duty-cycle distortion of the forwarded clocks in high_rate, with delays, ns
    :header-rows: 1
@@ -204,37 +205,38 @@ record, routed layout of a355eb0, high_rate).
      - Distortion (high minus low)
      - Duty cycle
    * - ``clk_core_px``, slow
-     - 4.025
-     - 3.965
-     - 0.060
-     - 50.4%
-   * - ``clk_core_px``, fast
-     - 4.016
-     - 3.973
-     - 0.043
+     - 4.015
+     - 3.971
+     - 0.044
      - 50.3%
+   * - ``clk_core_px``, fast
+     - 4.013
+     - 3.976
+     - 0.037
+     - 50.2%
    * - ``clk_core_rb``, slow
-     - 4.061
-     - 3.924
-     - 0.137
-     - 50.9%
+     - 4.055
+     - 3.927
+     - 0.128
+     - 50.8%
    * - ``clk_core_rb``, fast
-     - 4.031
-     - 3.958
-     - 0.073
-     - 50.5%
+     - 4.027
+     - 3.959
+     - 0.068
+     - 50.4%
 
 In low_rate every phase is at least 11.73 ns.
 
-Release 1.2 (commit de4195e, layout of bd5a745) moves the forwarded clocks'
-insertion from release 1.1's. Read at the port buffers' outputs without on-chip
-variation, rising edge, high_rate: ``clk_core_px`` 2.175 ns at the slow
-corner and 0.978 ns at the fast one (release 1.1: 2.226 ns slow),
-``clk_core_rb`` 1.717 and 0.762 ns (release 1.1: 1.727 ns slow); in low_rate
-2.153 and 0.968 ns, and 1.695 and 0.752 ns. The timing controller and the
-frame memory time against these; release 1.2's hand-off views in views/
-carry them. The duty-cycle figures above are release 1.1's and were not
-measured again on release 1.2's layout.
+Release 1.3 (layout of commit e6e18f4, from the RTL that mends the core
+reset faults) moves the forwarded clocks' insertion from release 1.2's. The
+rate switching record reads the rising edge at the ports, early to late with
+the 5% derate, through the same sessions on both layouts: in high_rate
+``clk_core_px`` arrives at 2.088 to 2.414 ns at the slow corner and 0.931 to
+1.090 ns at the fast one (release 1.2: 1.971 to 2.286 and 0.877 to 1.029
+ns), about 0.12 ns later at the slow corner, and ``clk_core_rb`` at 1.576 to
+1.844 and 0.706 to 0.838 ns (1.560 to 1.828 and 0.694 to 0.824 ns). The
+timing controller and the frame memory time against these; release 1.3's
+hand-off views in views/ carry them.
 
 Rate switch
 ===========
@@ -322,7 +324,7 @@ nets are routed again. The flow's clock balance stage does exactly this.
 Open items
 ==========
 
-The items below are open on the released layout (release 1.2).
+The items below are open on the released layout (release 1.3).
 
 - The first global route ends with 1 gcell one track over capacity, a miss
   of the project's own route check, which sign-off does not judge. The
@@ -333,5 +335,6 @@ The items below are open on the released layout (release 1.2).
   judged at the typical corner or in scan_shift.
 - The delivered parasitics leave out the metal fill's coupling, whose effect
   was measured once, on release 1.1's layout (Metal fill, above).
-- The rate-switching runs with delays and the duty-cycle figures (Clocks,
-  above) were made on release 1.1's layout and not yet on release 1.2's.
+- TopMetal2's global density (TM2.c) stays open in the density
+  configuration, because the block draws nothing on the chip's layer
+  (Metal fill, above).

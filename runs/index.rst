@@ -240,3 +240,13 @@ reaches the stage that has them.
      - all rules pass, kit's extra rules included; lvs pass
      - 3.092 mm2
      - signoff-thirteenth
+   * - signoff-fourteenth
+     - 27b5e8f (layout of e6e18f4)
+     - release 1.3, whole sign-off run with the release bars, and the density configuration
+     - +0.290
+     - 0.000
+     - +0.054
+     - 1 gcell at first route, 0 after
+     - all rules pass; density: TM2.c open, every other rule passes; lvs pass
+     - 3.092 mm2
+     - signoff-fourteenth

@@ -453,8 +453,10 @@ Every 800 um window rule of Metal1 to TopMetal1 passed, so the fill needed
 no change. TM2.c stands on the pending list under the density
 configuration, because TopMetal2 is the chip's layer. The layout of commit
 e6e18f4 differs from fee6575's by three buffers and their nets, and the
-fourteenth sign-off record gives the density run on its GDS. Metal4 is the
-layer nearest its global limit, 0.57 points over 35%.
+fourteenth sign-off record gives the density run on its GDS, release 1.3's:
+the same verdict, with Metal2 at 38.39% and Metal5 at 39.68% and every other
+figure as above. Metal4 is the layer nearest its global limit, 0.57 points
+over 35%.
 
 What stays open
 ---------------
