@@ -62,7 +62,8 @@
       "+test=framing +seed=9",
       "+test=ring +seed=10",
       "+test=bus +seed=11",
-      "+test=low_rate +seed=12"
+      "+test=low_rate +seed=12",
+      "+test=short_resets +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

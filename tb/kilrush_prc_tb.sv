@@ -4,7 +4,8 @@
 //   "+test=workload +seed=1", "+test=rate_switch +seed=2", "+test=pulses +seed=3",
 //   "+test=resets +seed=4", "+test=vid_stop +seed=5", "+test=abandon +seed=6",
 //   "+test=seam +seed=7", "+test=stalls +seed=8", "+test=framing +seed=9",
-//   "+test=ring +seed=10", "+test=bus +seed=11", "+test=low_rate +seed=12"
+//   "+test=ring +seed=10", "+test=bus +seed=11", "+test=low_rate +seed=12",
+//   "+test=short_resets +seed=13"
 
 module kilrush_prc_tb;
 
@@ -104,8 +105,16 @@ module kilrush_prc_tb;
   bit       failed = 1'b0;
   bit       armed = 1'b0;
   bit       clocks_go = 1'b0;
+  bit       fail_counting = 1'b0;
+  int       fail_count = 0;
 
+  // while fail_counting is set (short_resets with +keep_going) a failure is counted and the run goes on
   function automatic void fail(string reason);
+    if (fail_counting) begin
+      $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
+      fail_count++;
+      return;
+    end
     if (!failed)
       $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
     failed = 1'b1;
@@ -1898,6 +1907,126 @@ module kilrush_prc_tb;
     check_tiles(2);
   endtask
 
+  // short core resets
+  int      short_pulses = 0;
+  int      short_faulty = 0;
+  real     short_restart_worst = 0.0;
+  bit      restart_watch = 1'b0;
+  real     restart_phase_limit = 0.0;
+  realtime restart_edge_time = -1.0;
+  realtime restart_rise_time = -1.0;
+
+  // no restart bound is given for a core reset, so the 12 clk_osc cycles allowed after a
+  // clk_vid loss are used, counted from the release
+  localparam real SHORT_RESTART_OSC_CYCLES = 12.0;
+
+  // the vid leg's block is set at the third clk_osc fall after the assertion and released
+  // later, so the clock is watched for 16 clk_osc cycles after the release
+  localparam real SHORT_WATCH_OSC_CYCLES = 16.0;
+
+  // once restarted, clk_core_px must run without a stop until the next reset
+  always @(posedge clk_core_px or negedge clk_core_px) begin
+    if (restart_watch && $realtime - restart_edge_time > restart_phase_limit)
+      fail($sformatf("clk_core_px stopped for %0.3f ns after its restart from a core reset",
+                     $realtime - restart_edge_time));
+    if (clk_core_px === 1'b1 && restart_rise_time < core_reset_end)
+      restart_rise_time = $realtime;
+    restart_edge_time = $realtime;
+  end
+
+  task automatic short_reset_pulses(int count, int source);
+    real cycles;
+    real watch;
+    int faults;
+    for (int i = 0; i < count; i++) begin
+      // 38 to 42 MHz in even picoseconds, which keeps clk_osc edges off clk_vid edges
+      osc_half = real'(2 * $urandom_range(6579, 5953)) / 1000.0;
+      #(random_ns(0.0, 60.0));
+      faults = fail_count;
+      core_reset(random_ns(1.0, 25.0));
+
+      // restart from the selected source
+      wait_source(source, SHORT_RESTART_OSC_CYCLES * 2.0 * osc_half);
+      cycles = (restart_rise_time - core_reset_end) / (2.0 * osc_half);
+      if (cycles > short_restart_worst)
+        short_restart_worst = cycles;
+
+      // no stop after the restart
+      restart_phase_limit = 1.5 * (source == SOURCE_VID ? vid_half : osc_half);
+      restart_watch = 1'b1;
+      watch = core_reset_end + SHORT_WATCH_OSC_CYCLES * 2.0 * osc_half - $realtime;
+      #(watch > 4.0 * osc_half ? watch : 4.0 * osc_half);
+      if ($realtime - restart_edge_time > restart_phase_limit)
+        fail($sformatf("clk_core_px stopped for %0.3f ns after its restart from a core reset",
+                       $realtime - restart_edge_time));
+      restart_watch = 1'b0;
+
+      short_pulses++;
+      if (fail_count != faults)
+        short_faulty++;
+    end
+  endtask
+
+  task automatic run_short_resets();
+    int  high_pulses;
+    int  high_faulty;
+    real high_restart;
+    configure(1, 32'h0003_0201, 32'h100B_0603);
+    load_gain_table();
+    wait_core_ready();
+    fail_counting = $test$plusargs("keep_going");
+
+    stage("short core resets in high-rate mode, ports idle");
+    short_reset_pulses(150, SOURCE_VID);
+
+    stage("short core resets in high-rate mode, host frames offered");
+    feed_change = 30;
+    feed_host = 1'b1;
+    host_enable = 1'b1;
+    ready_mode = 1;
+    ready_percent = 80;
+    short_reset_pulses(149, SOURCE_VID);
+    feed_host = 1'b0;
+    short_reset_pulses(1, SOURCE_VID);
+    high_pulses = short_pulses;
+    high_faulty = short_faulty;
+    high_restart = short_restart_worst;
+    $display("short core resets in high-rate mode: %0d, %0d with a fault, restart at most %0.2f clk_osc cycles after the release",
+             high_pulses, high_faulty, high_restart);
+    short_restart_worst = 0.0;
+    wait_core_ready();
+    evolve(30);
+    enqueue_frame(HOST, 1);
+    wait_until_drained(400000.0);
+    check_status(4'b0010, 4'b1111);
+
+    stage("short core resets in low-rate mode, readback frames offered");
+    switch_rate(1'b0);
+    wait_switch(400.0);
+    feed_rb = 1'b1;
+    short_reset_pulses(59, SOURCE_OSC);
+    feed_rb = 1'b0;
+    short_reset_pulses(1, SOURCE_OSC);
+    wait_core_ready();
+    evolve(30);
+    enqueue_frame(READBACK, 1);
+    wait_until_drained(400000.0);
+
+    stage("short core resets in low-rate mode, clk_vid stopped");
+    vid_pause();
+    short_reset_pulses(60, SOURCE_OSC);
+    vid_resume();
+    wait_core_ready();
+    $display("short core resets in low-rate mode: %0d, %0d with a fault, restart at most %0.2f clk_osc cycles after the release",
+             short_pulses - high_pulses, short_faulty - high_faulty, short_restart_worst);
+    fail_counting = 1'b0;
+    if (short_faulty > 0)
+      fail($sformatf("%0d of %0d short core resets gave a clk_core_px fault", short_faulty, short_pulses));
+    check_status(4'b0000, 4'b1111);
+    $display("FIGURE short_reset_restart_osc_cycles %0.2f",
+             high_restart > short_restart_worst ? high_restart : short_restart_worst);
+  endtask
+
   // run control
   real watchdog_ns = 3000000.0;
   string self_test;
@@ -1945,6 +2074,7 @@ module kilrush_prc_tb;
       "ring":        run_ring();
       "bus":         run_bus();
       "low_rate":    run_low_rate();
+      "short_resets": run_short_resets();
       default:       fail({"unknown test ", test_name});
     endcase
     if (min_phase < 3.999)
@@ -1961,6 +2091,7 @@ module kilrush_prc_tb;
     if (test_name == "rate_switch" || test_name == "low_rate")
       watchdog_ns = 8000000.0;
     #(watchdog_ns);
+    fail_counting = 1'b0;
     fail("watchdog: run did not finish");
   end
 
