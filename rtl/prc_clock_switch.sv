@@ -11,6 +11,7 @@ module prc_clock_switch (
   input  logic vid_lost,
   input  logic vid_kill,
   input  logic vid_block,
+  input  logic reset_seen,
   input  logic scan_en,
   output logic clk_switch,
   output logic vid_on,
@@ -100,6 +101,10 @@ module prc_clock_switch (
   end
 
   // osc leg, falling edges of clk_osc_root
+  // The block is set one edge after the loss or the reset sample that sets it,
+  // so the grant waits for both as well. A core reset that spans no osc edge
+  // releases this leg before the block is set, and a grant then would open
+  // the vid leg's gate just before the block is released.
   always_ff @(posedge clk_osc_fall or negedge osc_rst_n) begin
     if (!osc_rst_n) begin
       osc_ack_q <= 1'b0;
@@ -108,7 +113,7 @@ module prc_clock_switch (
     end else begin
       osc_ack_q <= osc_ack_meta;
       osc_request_q <= osc_request_meta;
-      osc_grant <= !vid_lost & !vid_block & !osc_ack_q & (osc_grant | !osc_request_q);
+      osc_grant <= !vid_lost & !reset_seen & !vid_block & !osc_ack_q & (osc_grant | !osc_request_q);
     end
   end
 

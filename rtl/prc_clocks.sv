@@ -33,6 +33,7 @@ module prc_clocks (
   logic vid_lost;
   logic vid_kill;
   logic vid_block;
+  logic reset_seen;
   logic vid_on;
   logic vid_idle;
 
@@ -103,7 +104,8 @@ module prc_clocks (
     .vid_idle(vid_idle),
     .vid_lost(vid_lost),
     .vid_kill(vid_kill),
-    .vid_block(vid_block)
+    .vid_block(vid_block),
+    .reset_seen(reset_seen)
   );
 
   prc_clock_switch u_switch (
@@ -119,6 +121,7 @@ module prc_clocks (
     .vid_lost(vid_lost),
     .vid_kill(vid_kill),
     .vid_block(vid_block),
+    .reset_seen(reset_seen),
     .scan_en(scan_en),
     .clk_switch(clk_switch),
     .vid_on(vid_on),

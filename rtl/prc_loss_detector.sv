@@ -6,7 +6,8 @@ module prc_loss_detector (
   input  logic vid_idle,
   output logic vid_lost,
   output logic vid_kill,
-  output logic vid_block
+  output logic vid_block,
+  output logic reset_seen
 );
 
   logic [2:0] vid_count;
@@ -17,7 +18,6 @@ module prc_loss_detector (
   logic [1:0] quiet_count;
   logic       alive;
   logic       idle_seen;
-  logic       reset_seen;
 
   // Bit 2 changes every 32 ns, longer than an osc cycle and shorter than
   // two, so a running clk_vid never leaves two osc cycles without a change.
