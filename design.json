@@ -62,8 +62,7 @@
       "+test=framing +seed=9",
       "+test=ring +seed=10",
       "+test=bus +seed=11",
-      "+test=low_rate +seed=12",
-      "+test=short_resets +seed=13"
+      "+test=low_rate +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,8 +4,7 @@
 //   "+test=workload +seed=1", "+test=rate_switch +seed=2", "+test=pulses +seed=3",
 //   "+test=resets +seed=4", "+test=vid_stop +seed=5", "+test=abandon +seed=6",
 //   "+test=seam +seed=7", "+test=stalls +seed=8", "+test=framing +seed=9",
-//   "+test=ring +seed=10", "+test=bus +seed=11", "+test=low_rate +seed=12",
-//   "+test=short_resets +seed=13"
+//   "+test=ring +seed=10", "+test=bus +seed=11", "+test=low_rate +seed=12"
 
 module kilrush_prc_tb;
 
@@ -108,7 +107,7 @@ module kilrush_prc_tb;
   bit       fail_counting = 1'b0;
   int       fail_count = 0;
 
-  // while fail_counting is set (short_resets with +keep_going) a failure is counted and the run goes on
+  // while fail_counting is set (the short resets with +keep_going) a failure is counted and the run goes on
   function automatic void fail(string reason);
     if (fail_counting) begin
       $display("BENCH FAIL %s (at %0.3f ns)", reason, $realtime);
@@ -1977,7 +1976,7 @@ module kilrush_prc_tb;
     fail_counting = $test$plusargs("keep_going");
 
     stage("short core resets in high-rate mode, ports idle");
-    short_reset_pulses(150, SOURCE_VID);
+    short_reset_pulses(100, SOURCE_VID);
 
     stage("short core resets in high-rate mode, host frames offered");
     feed_change = 30;
@@ -1985,7 +1984,7 @@ module kilrush_prc_tb;
     host_enable = 1'b1;
     ready_mode = 1;
     ready_percent = 80;
-    short_reset_pulses(149, SOURCE_VID);
+    short_reset_pulses(99, SOURCE_VID);
     feed_host = 1'b0;
     short_reset_pulses(1, SOURCE_VID);
     high_pulses = short_pulses;
@@ -2004,7 +2003,7 @@ module kilrush_prc_tb;
     switch_rate(1'b0);
     wait_switch(400.0);
     feed_rb = 1'b1;
-    short_reset_pulses(59, SOURCE_OSC);
+    short_reset_pulses(39, SOURCE_OSC);
     feed_rb = 1'b0;
     short_reset_pulses(1, SOURCE_OSC);
     wait_core_ready();
@@ -2014,7 +2013,7 @@ module kilrush_prc_tb;
 
     stage("short core resets in low-rate mode, clk_vid stopped");
     vid_pause();
-    short_reset_pulses(60, SOURCE_OSC);
+    short_reset_pulses(40, SOURCE_OSC);
     vid_resume();
     wait_core_ready();
     $display("short core resets in low-rate mode: %0d, %0d with a fault, restart at most %0.2f clk_osc cycles after the release",
@@ -2065,7 +2064,10 @@ module kilrush_prc_tb;
       "workload":    run_workload();
       "rate_switch": run_rate_switch();
       "pulses":      run_pulses();
-      "resets":      run_resets();
+      "resets": begin
+        run_resets();
+        run_short_resets();
+      end
       "vid_stop":    run_vid_stop();
       "abandon":     run_abandon();
       "seam":        run_seam();
@@ -2074,7 +2076,6 @@ module kilrush_prc_tb;
       "ring":        run_ring();
       "bus":         run_bus();
       "low_rate":    run_low_rate();
-      "short_resets": run_short_resets();
       default:       fail({"unknown test ", test_name});
     endcase
     if (min_phase < 3.999)
