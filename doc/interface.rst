@@ -566,7 +566,7 @@ Timing of the rate switch
      - ``clk_core_px`` stops in a low phase and restarts from clk_vid within four clk_osc cycles; ``host_ready`` rises after that
    * - clk_vid stops (either phase)
      - ``host_ready`` falls with no further clk_core edge from clk_vid, and clk_core restarts from clk_osc
-   * - ``rst_core_n`` low
-     - ``clk_core_px`` stops low, ``host_ready``, ``rb_ready`` and ``px_valid`` are 0
+   * - ``rst_core_n`` low, for any time
+     - ``clk_core_px`` stops low, ``host_ready``, ``rb_ready`` and ``px_valid`` are 0, and after the release ``clk_core_px`` restarts from the selected clock
 
 No phase of ``clk_core_px`` is shorter than 4 ns in simulation without delays.

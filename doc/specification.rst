@@ -494,11 +494,18 @@ asserted. A clk_vid that stops high during the reset then holds clk_core high
 for at most three clk_osc cycles, a phase far longer than 4 ns, and one that
 stopped before the reset has already set the block through the loss. The
 block is released as after a loss, once the vid leg's enable is seen low
-after the release, and the osc leg's grant to the vid leg waits for that.
-After release the selected leg starts through its synchronizers, and the
-core's own reset synchronizer releases two clk_core cycles later. With
-clk_vid absent at power-up, or stopped across the reset, the detector
-selects clk_osc, so clk_core starts in every case.
+after the release. The osc leg's grant to the vid leg waits for the block to
+be set and released. A reset that spans no falling clk_osc edge releases the
+osc leg before the block is set, so the grant also waits while the
+detector's two-flop sample of the reset is high, which lasts past the edge
+that sets the block. The block's release then acts on an enable sampled with
+no grant outstanding, and ``rst_core_n`` needs no minimum width. After
+release the selected leg starts through its synchronizers, and the core's own
+reset synchronizer releases two clk_core cycles later. After a reset of 1 to
+25 ns, ``clk_core_px`` runs again from clk_vid within 7.2 clk_osc cycles of
+the release in high-rate mode, and from clk_osc within 3.5 cycles in
+low-rate mode. With clk_vid absent at power-up, or stopped across the reset,
+the detector selects clk_osc, so clk_core starts in every case.
 
 Test mode
 ---------
@@ -718,7 +725,7 @@ outline's layouts stay in the run records as history.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 906db38, the last change to the RTL sources. A
+The RTL is frozen at commit 8a27e50, the last change to the RTL sources. A
 later RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit message and in the run records.
 
