@@ -116,9 +116,102 @@ figures below (routed DEF 5f9cee106a1c).
      - 1 (lane 1)
      - 1 (south-west stack's north-east corner)
 
+Short core reset
+----------------
+
+A fourth fault showed on the RTL of commit 906db38: a core reset shorter
+than about one clk_osc cycle gave ``clk_core_px`` and ``clk_core_rb`` a high
+phase of 0 to 4 ns in high-rate mode, some 100 ns after the assertion, in
+about one pulse in four. The RTL of release 1.2 did not have it.
+
+The block is set at the third falling clk_osc edge after the assertion, one
+edge after the detector's two-flop sample of the reset rises. A reset that
+spans no falling clk_osc edge releases the osc leg's flops after the second
+edge, so on the third the osc leg still saw the block low and granted the
+vid leg. The vid leg opened its gate behind the block, and one edge later
+the block was released on an idle report sampled before the grant had
+reached the vid leg. ``clk_core_px`` then rose at that clk_osc edge inside a
+clk_vid high phase and fell with clk_vid. In low-rate mode with clk_vid
+running the same early grant, taken while the osc request flop still held
+its reset value, stopped clk_osc for one cycle (a low phase of 36 to 39 ns).
+
+The mend at commit 8a27e50 adds the reset sample to the osc leg's grant
+term, beside the loss that was already there. The sample is high for at
+least two edges and sets the block on the next, so after a core reset of any
+width the grant follows only once the block has been set and released, and
+the release acts on an idle report taken with no grant outstanding. A loss
+needs no change, because ``vid_lost`` blocks the grant from the edge it
+rises and also holds the vid leg in reset. After a long reset the block
+holds the grant longer than the sample, so the restart is unchanged there.
+
+The ``resets`` run of the top-level testbench now ends with 280 core reset
+pulses of 1 to 25 ns at random phase, with clk_osc drawn from 38 to 42 MHz
+for each pulse: 200 in high-rate mode (half with host frames offered) and 80
+in low-rate mode (half with clk_vid stopped). Each pulse must restart
+``clk_core_px`` from the selected clock within 12 clk_osc cycles of the
+release, with no stop in the 16 cycles after it, and the bench's checker
+holds every phase to 4 ns and every edge to a source edge.
+
+.. list-table:: ``resets`` run, ``tools/sim_bench.sh`` (``+keep_going`` counts faults in place of stopping)
+   :header-rows: 1
+
+   * - RTL
+     - Result
+     - Pulses with a fault
+     - Restart after the release, at most
+   * - 906db38
+     - ``BENCH FAIL clk_core_px edge matches no edge of clk_vid or clk_osc (at 302213.002 ns)``, then ``clk_core_px phase of 2.999 ns``
+     - 46 of 200 high-rate, 23 of 80 low-rate
+     - 
+   * - 8a27e50
+     - pass (15.1 s)
+     - 0 of 280
+     - 7.08 clk_osc cycles high-rate, 3.50 low-rate
+
+With 420 pulses a run (300 high-rate, 120 low-rate), seeds 13, 21, 37 and 58
+gave 64 to 82 faulty high-rate pulses and 26 to 34 low-rate ones on the RTL
+of 906db38, and seeds 13, 21, 37, 58 and 101 gave none on the mended RTL,
+with the restart at most 7.14 clk_osc cycles in high-rate mode and 3.50 in
+low-rate mode. The twelve bench runs take 59.3 s together. The switching
+runs now include ``resets`` and pass on the RTL and both netlists of the new
+layout, and ``resets`` fails on release 1.3's routed netlist (rate switching
+record).
+
+The new layout from the RTL of 8a27e50 (routed DEF sha256 309320b55ef2),
+against release 1.3's (5f9cee106a1c), both as the flow reports them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - RTL of 8a27e50
+   * - synthesized cells
+     - 81,390
+     - 81,500
+   * - final-stage setup at slow, hold at fast, high_rate (route check, ns)
+     - +0.220, +0.033
+     - +0.042, +0.011
+   * - clk_core skew, slow, high_rate and low_rate (clock report, ns)
+     - 0.439, 0.441
+     - 0.447, 0.453
+   * - clk_core insertion, slow (ns)
+     - 2.803, 2.752
+     - 2.825, 2.823
+   * - worst register clock-pin slew, typical (ns)
+     - 0.111
+     - 0.113
+   * - first global route, gcells over capacity
+     - 1
+     - 3 (route congestion record)
+
 Not run
 -------
 
 The faults were not tried in a netlist simulation with delays, and the
 second-reset test was not swept over every gap on the mended RTL beyond the
-bench's seeds.
+bench's seeds. Core resets of 25 to 200 ns were tried once, on the mended
+RTL with a copy of the bench whose pulses were drawn from that range in
+place of 1 to 25 ns (280 pulses, no fault, restart at most 7.06 clk_osc
+cycles); that copy is not kept. The restart time after a reset of several
+microseconds was not measured.

@@ -32,7 +32,9 @@ faults (core reset faults record), in the four-state simulator at three
 lanes: 2,867 decisions, the longest 5 cycles. The assertion now leaves out a
 window that holds a core reset, in which the cleared pipeline makes no
 write, and the top-level testbench resets the core 0 to 4 cycles after a
-tile's last word without firing it.
+tile's last word without firing it. At commit 2127dc2, whose RTL adds the short-reset
+mend to the clock switch (core reset faults record), the run in the
+four-state simulator gave the same: 2,867 decisions, the longest 5 cycles.
 
 The run covers host and readback frames, back-pressure on both ports, short
 frames, a rate-switch abandon, a clk_vid loss and a core reset in mid-frame.

@@ -418,3 +418,18 @@ the stack's macros turns north beside it; the routability-driven attempt
 above had two tracks over at the same gcell. The pending row gives the new
 place. The ECO round on the routed wires of commit e6e18f4 does not change
 the first global route. Detailed routing ends with no violation.
+
+With the short-reset mend
+-------------------------
+
+The RTL of commit 8a27e50 (core reset faults record, Short core reset) adds
+one term to the clock switch's grant, and synthesis gives 110 more cells.
+The flow at 8 threads places and routes it afresh, and its first global
+route ends with 3 gcells one track over capacity. Two lie in seam lane 1 at
+x 1,706 um (y 893 and 943 um, horizontal, capacity 24), where clk_core
+branches and the lane's row gains cross, the place of two of the five in
+the routability-driven attempt above. The third is again the south-west
+stack's north-east corner (x 792 um, y 698 um, vertical, capacity 14). The
+router's later iterations clear all three, detailed routing ends with no
+violation, and the pending row gives the new count. No change of the flow
+was tried for it.

@@ -11,17 +11,17 @@ plan review added the switch hazards (kilrush-prc design review, R5, R6, R9
 and S1 to S3), and the specification limits the tile decision to 8 core
 cycles, with a running CRC that takes a new word every cycle (Tile
 signature). This record gives these results on the RTL, on the synthesized
-netlist and on the layout of commit e6e18f4, whose RTL is the one frozen at
-906db38 with the core reset faults mended (core reset faults record), and
-which the flow rebuilds unchanged from every later commit with the same
-design, constraints and layout settings.
+netlist and on the layout of commit 8a27e50, whose RTL is the one frozen
+there with the core reset faults mended, the short core reset among them
+(core reset faults record), and which the flow rebuilds unchanged from every
+later commit with the same design, constraints and layout settings.
 
-The RTL and netlist runs were made at commits fee6575 and 6313760, the
-timing runs at 6313760, with the scripts named under Commands, and the
-testbench of 906db38, whose ``vid_stop`` run also resets the core with
-clk_vid stopped high. The synthesized netlist is the same file in both. Layout
-runs rewrite the build tree while they go on, so each netlist, DEF and SPEF
-was copied out of it with its time before use.
+The simulation, timing and equivalence runs were made at commit 7fd3b21
+with the scripts named under Commands and the testbench of 2127dc2, whose
+``vid_stop`` run also resets the core with clk_vid stopped high and whose
+``resets`` run ends with 280 short core resets. Layout runs rewrite the
+build tree while they go on, so each netlist, DEF and SPEF was copied out of
+it with its time before use.
 
 .. list-table:: Designs under test
    :header-rows: 1
@@ -36,22 +36,23 @@ was copied out of it with its time before use.
      - 
    * - Synthesized netlist
      - synthesis of that RTL, ``build/synth/kilrush_prc.v``
-     - 2026-12-25 01:57:06
-     - 2b0abbed6f55
+     - 2026-12-25 07:49:15
+     - a57c3b65a423
    * - Routed netlist
-     - final stage of the flow at e6e18f4, ``build/flow/final.v``
-     - 2026-12-25 03:25:45
-     - 23fe46f613b2
+     - final stage of the flow at 8a27e50, ``build/flow/final.v``
+     - 2026-12-25 07:31:18
+     - 44e9eee6fae1
    * - Routed DEF and SPEF
      - the same final stage, ``final.def`` and ``final.spef``
-     - 03:25:45, 03:25:49
-     - 5f9cee106a1c, 107bab9d189f
+     - 07:31:17, 07:31:21
+     - 309320b55ef2, f23f23afda9f
 
 Rate switching in simulation
 ----------------------------
 
-The testbench already has a run for every case asked of the switch, so no
-run was added to it.
+The testbench has a run for every case asked of the switch. The short core
+resets were added at the end of ``resets``, since the sign-off bench allows
+twelve runs.
 
 .. list-table:: Cases and the runs that cover them
    :header-rows: 1
@@ -68,6 +69,9 @@ run was added to it.
    * - a core reset during a clk_vid loss, and clk_vid stopping high just after a core reset
      - ``vid_stop``
      - a ``clk_core_px`` or ``clk_core_rb`` rise in the reset, either clock high after the first clk_osc fall or at the end of the reset, or not low within six clk_osc cycles of the stop
+   * - core reset pulses of 1 to 25 ns at random phase, 200 in high-rate and 80 in low-rate mode, clk_osc 38 to 42 MHz
+     - ``resets``
+     - a phase under 4 ns, an edge that matches no source edge, no restart from the selected clock within 12 clk_osc cycles of the release, or a stop in the 16 cycles after it
    * - ``rate_sel`` pulses of 10 to 150 ns both ways
      - ``pulses``
      - after any of 12 low pulses from clk_vid and 12 high pulses from clk_osc (every third 10 to 20 ns, the others 20 to 150 ns), clk_core not on the leg that ``rate_sel`` asks for 600 ns later, or a phase under 4 ns
@@ -75,7 +79,7 @@ run was added to it.
      - ``vid_stop``
      - ``host_ready`` high at the first clk_osc edge after the stop, or ``host_valid`` and ``host_ready`` high at any clk_core_px edge from clk_osc
 
-``make -f tools/sim.mk switch-sim NETLIST=...`` runs these three runs (listed
+``make -f tools/sim.mk switch-sim NETLIST=...`` runs these four runs (listed
 in ``tests/switch/runs.txt``) in the four-state simulator with the kit's cell
 and SRAM models. The netlists are simulated at zero delay: the models'
 specify paths and timing checks are off and no SDF is read. This is what
@@ -91,9 +95,11 @@ PASS``, and ``rate_switch`` must also print both figures.
      - ``rate_switch``
      - ``pulses``
      - ``vid_stop``
+     - ``resets``
      - ``switch_osc_cycles``
      - ``core_min_phase_ns``
    * - RTL
+     - pass
      - pass
      - pass
      - pass
@@ -103,15 +109,18 @@ PASS``, and ``rate_switch`` must also print both figures.
      - pass
      - pass
      - pass
+     - pass
      - 3.749
      - 4.000
    * - Routed netlist
      - pass
      - pass
      - pass
+     - pass
      - 3.749
      - 4.000
    * - Limit
+     - 
      - 
      - 
      - 
@@ -123,14 +132,15 @@ designs at zero delay. They differ from the sign-off bench's because
 Verilator draws another random sequence from the same seed
 (``tools/sim_bench.sh rate_switch`` gave 3.705 cycles on the same RTL).
 
-The ``vid_stop`` run also prints how long a loss takes: clk_core_px runs from
+The short core resets restart ``clk_core_px`` at most 7.11 clk_osc cycles
+after the release on all three. The ``vid_stop`` run also prints how long a loss takes: clk_core_px runs from
 clk_osc at most 6.14 clk_osc cycles after the last clk_vid edge, since the
 detector first waits for two quiet clk_osc cycles, and the run now also
 slows clk_osc to 38 MHz for one loss. No limit is set on that time and the
 run does not judge it.
 
 Each hazard check was seen to fail on a copy of the routed netlist of
-e6e18f4 with the fix for that hazard taken out by hand (``make -f tools/sim.mk
+8a27e50 with the fix for that hazard taken out by hand (``make -f tools/sim.mk
 switch-sim-fails``, faults listed in ``tests/switch/faults.txt``):
 
 .. list-table:: Hand-made faults in the routed netlist
@@ -156,6 +166,12 @@ switch-sim-fails``, faults listed in ``tests/switch/faults.txt``):
      - the asynchronous host guard (S3)
      - ``vid_stop``
      - ``BENCH FAIL host_valid and host_ready high at a clk_core_px edge from clk_osc``
+
+The short-reset mend is one term of the grant's logic, which synthesis
+shares with the block's, so no hand fault takes it out alone. Release 1.3's
+routed netlist (commit e6e18f4, 23fe46f613b2), which lacks it, fails
+``resets`` in the same simulation: ``BENCH FAIL clk_core_px edge matches no
+edge of clk_vid or clk_osc (at 304710.892 ns)``.
 
 The equivalence proof (below) failed on the first of these copies of an
 earlier layout's netlist (commit 0ac07e1), with ``clk_core_px``,
@@ -185,7 +201,7 @@ high_rate, 18 in low_rate), which move no clock edge.
 Every register and SRAM clock pin of the layout meets its own library
 limit with more than 3.5 ns to spare:
 
-.. list-table:: Pulse width at every register against its library limit, layout of e6e18f4
+.. list-table:: Pulse width at every register against its library limit, layout of 8a27e50
    :header-rows: 1
 
    * - Mode, corner
@@ -194,25 +210,25 @@ limit with more than 3.5 ns to spare:
      - Limit (ns)
      - Slack (ns)
    * - high_rate, slow
-     - clock pin of ``g_lane[2].u_seam.g_row[208].row_gain[20]``, low
-     - 3.920
-     - 0.354
-     - +3.566
+     - clock pin of ``g_lane[0].u_seam.g_row[113].row_gain[6]``, low
+     - 3.923
+     - 0.358
+     - +3.565
    * - high_rate, fast
-     - clock pin of ``g_lane[2].u_seam.g_row[208].row_gain[20]``, low
-     - 3.951
-     - 0.212
-     - +3.740
+     - clock pin of ``g_lane[0].u_seam.g_row[113].row_gain[6]``, low
+     - 3.957
+     - 0.214
+     - +3.743
    * - low_rate, slow
-     - clock pin of ``u_bus_pipe.stage2_q[44]``, low
-     - 3.896
-     - 0.244
-     - +3.652
+     - clock pin of ``u_bus_pipe.stage2_q[36]``, low
+     - 3.914
+     - 0.247
+     - +3.667
    * - low_rate, fast
-     - clock pin of ``u_bus_pipe.stage1_q[34]``, low
+     - clock pin of ``u_bus_pipe.stage2_q[16]``, low
      - 3.958
-     - 0.095
-     - +3.863
+     - 0.093
+     - +3.865
 
 The switch output and the forwarded clocks have no library limit, so their
 widths are given against 4.0 ns. At the two ports they come from OpenROAD's
@@ -221,7 +237,7 @@ the switch output the width is the shorter of the phase between the two
 early edges and the phase between the two late ones. Taken the same way at
 the ports, this agrees with the tool's check within 0.0001 ns.
 
-.. list-table:: clk_core phases with delays in high_rate, layout of e6e18f4, in ns, slack against 4.0 ns in brackets
+.. list-table:: clk_core phases with delays in high_rate, layout of 8a27e50, in ns, slack against 4.0 ns in brackets
    :header-rows: 1
 
    * - Point
@@ -230,85 +246,95 @@ the ports, this agrees with the tool's check within 0.0001 ns.
      - High, fast
      - Low, fast
    * - Switch output (``u_switch.u_out_nand``)
-     - 3.953 (-0.047)
-     - 4.042 (+0.042)
-     - 3.985 (-0.015)
-     - 4.015 (+0.015)
+     - 3.956 (-0.044)
+     - 4.037 (+0.037)
+     - 3.986 (-0.014)
+     - 4.014 (+0.014)
    * - ``clk_core_px``
-     - 4.015 (+0.015)
-     - 3.971 (-0.029)
-     - 4.013 (+0.013)
-     - 3.976 (-0.024)
+     - 4.042 (+0.042)
+     - 3.946 (-0.054)
+     - 4.024 (+0.024)
+     - 3.964 (-0.036)
    * - ``clk_core_rb``
-     - 4.055 (+0.055)
-     - 3.927 (-0.073)
-     - 4.027 (+0.027)
+     - 4.062 (+0.062)
+     - 3.923 (-0.077)
+     - 4.029 (+0.029)
      - 3.959 (-0.041)
    * - Shortest at a register
      - 
-     - 3.852 (-0.148)
+     - 3.851 (-0.149)
      - 
-     - 3.925 (-0.075)
+     - 3.926 (-0.074)
 
 With delays one phase of clk_core in high_rate is shorter than 4.0 ns at
-every point. The switch output loses 0.047 ns of its high phase at the slow
+every point. The switch output loses 0.044 ns of its high phase at the slow
 corner, because falling edges arrive sooner than rising ones and the matched
 NAND pairs hold the difference to that. Behind the trunk and the port buffers
-the loss moves to the low phase: 0.029 ns at ``clk_core_px``, 0.073 ns at
-``clk_core_rb`` and 0.148 ns at the registers (``g_lane[1].u_seam.s2_table_gain[7]``). Finding R5 foresaw a loss of
+the loss moves to the low phase: 0.054 ns at ``clk_core_px``, 0.077 ns at
+``clk_core_rb`` and 0.149 ns at the registers (``u_gain_table.u_gt_ram.rdata[17]``). Finding R5 foresaw a loss of
 0.03 to 0.13 ns in one phase. The specification judges the 4 ns limit without
 delays (Clocking, Minimum phase), so these figures are reported beside the
 check and do not decide it. A timing controller that times against
-``clk_core_px`` sees a low phase of 3.971 ns at the slow corner. In low_rate
+``clk_core_px`` sees a low phase of 3.946 ns at the slow corner. In low_rate
 every phase is at least 11.73 ns. scan_shift was not run, because the switch
 output does not reach clk_core in that mode.
 
-On release 1.1's layout (commit a355eb0) the low phase of ``clk_core_px``
+On release 1.3's layout (commit e6e18f4) the low phase of ``clk_core_px``
+was 3.971 ns and that of ``clk_core_rb`` 3.927 ns at the slow corner. On
+release 1.1's layout (commit a355eb0) the low phase of ``clk_core_px``
 was 3.965 ns and that of ``clk_core_rb`` 3.924 ns at the slow corner, and on
 the third run's layout (commit 0ac07e1) the high phase of ``clk_core_px``
 was the short one, 3.945 ns.
 
 The same sessions give the forwarded clocks' rising edge at the ports,
 early and late with the 5% derate, in ns. Release 1.2's layout (commit
-bd5a745) was run through the same sessions for comparison:
+bd5a745) and release 1.3's were run through the same sessions for
+comparison:
 
 .. list-table:: Rising edge of the forwarded clocks at their ports, ns
    :header-rows: 1
 
    * - Port, mode, corner
      - Release 1.2
-     - Layout of e6e18f4
+     - Release 1.3 (e6e18f4)
+     - Layout of 8a27e50
    * - ``clk_core_px``, high_rate, slow
      - 1.971 to 2.286
      - 2.088 to 2.414
+     - 1.945 to 2.261
    * - ``clk_core_px``, high_rate, fast
      - 0.877 to 1.029
      - 0.931 to 1.090
+     - 0.881 to 1.036
    * - ``clk_core_rb``, high_rate, slow
      - 1.560 to 1.828
      - 1.576 to 1.844
+     - 1.584 to 1.857
    * - ``clk_core_rb``, high_rate, fast
      - 0.694 to 0.824
      - 0.706 to 0.838
+     - 0.710 to 0.844
    * - ``clk_core_px``, low_rate, slow
      - 1.949 to 2.263
      - 2.038 to 2.361
+     - 1.937 to 2.258
    * - ``clk_core_rb``, low_rate, slow
      - 1.538 to 1.805
      - 1.526 to 1.791
+     - 1.575 to 1.855
 
 Tile decision and CRC loop
 --------------------------
 
 The front datapath's unit testbench (Tile decision latency) was run again in
-the four-state simulator on the RTL of 906db38: 2,867 decisions, the longest
-5 cycles from the tile's last word at the pins to its region entry being
-readable, against the limit of 8. The latency was not measured on a netlist.
-It carries to the routed netlist of e6e18f4 through the equivalence proof of
-that netlist with the RTL
+the four-state simulator at commit 2127dc2, on the RTL of 8a27e50: 2,867
+decisions, the longest 5 cycles from the tile's last word at the pins to its
+region entry being readable, against the limit of 8. The latency was not
+measured on a netlist. It carries to the routed netlist of 8a27e50 through
+the equivalence proof of that netlist with the RTL
 (``make -f tools/sim.mk switch-equivalence NETLIST=...``, which runs ``make
 equivalence EQUIV_NETLIST=...`` with its files in the switching folder). The
-proof on the copy of 03:25:45 ended ``EQUIVALENT (exit 0)``, with ``scan_en``
+proof on the copy of 07:31:18 ended ``EQUIVALENT (exit 0)``, with ``scan_en``
 held at 0 and the scan outputs left out. It holds the netlist's outputs and register inputs
 equal to the RTL's for corresponding register states, so the netlist passes
 through the same states in the same cycles as the RTL.
@@ -318,7 +344,7 @@ that a word enters, so its loop must close in one clk_core period. OpenROAD
 on the copied layout, in high_rate at the slow corner with the whole mode
 constraints and the extracted parasitics, gives:
 
-.. list-table:: CRC loop, high_rate, slow corner, layout of e6e18f4
+.. list-table:: CRC loop, high_rate, slow corner, layout of 8a27e50
    :header-rows: 1
 
    * - Path
@@ -328,28 +354,29 @@ constraints and the extracted parasitics, gives:
      - Required (ns)
      - Slack (ns)
    * - running CRC to running CRC
-     - ``u_tile_crc.crc[6]`` to ``u_tile_crc.crc[23]``
-     - 17
-     - 9.352
-     - 10.108
-     - +0.756
+     - ``u_tile_crc.crc[5]`` to ``u_tile_crc.crc[19]``
+     - 18
+     - 9.424
+     - 10.137
+     - +0.713
    * - tile queue to running CRC
-     - ``u_tile_crc.partial[0]`` to ``u_tile_crc.crc[23]``
-     - 17
-     - 9.040
-     - 10.080
-     - +1.041
+     - ``u_tile_crc.partial[1]`` to ``u_tile_crc.crc[19]``
+     - 20
+     - 9.019
+     - 10.137
+     - +1.118
 
-The loop's data path takes 6.64 ns from the launching clock pin, of which
-0.73 ns is the register's clock to output into six loads. On release 1.1's
-layout the loop had +0.506 ns and on release 1.2's +0.451 ns.
+The loop's data path takes 6.65 ns from the launching clock pin, of which
+0.82 ns is the register's clock to output into six loads. On release 1.1's
+layout the loop had +0.506 ns, on release 1.2's +0.451 ns and on release
+1.3's +0.756 ns.
 
 The timing checks were seen to fail three times on the copy of the layout of
-e6e18f4 (``make -f tools/sim.mk switch-sta-fails``). Without the SPEF every
+8a27e50 (``make -f tools/sim.mk switch-sta-fails``). Without the SPEF every
 session stops and names the missing file. With 1 pF added in the SPEF to the
-net into ``crc[0]``, the loop fails by 3.763 ns. With 20 pF added to the
+net into ``crc[0]``, the loop fails by 6.774 ns. With 20 pF added to the
 clock leaf of ``crc[0]``, the low phase at that leaf's registers fails at the
-slow corner, 4.639 ns against a limit of 12.913 ns that the slower slew
+slow corner, 4.635 ns against a limit of 12.866 ns that the slower slew
 raises, and also at the fast corner and in low_rate.
 
 Not run
@@ -370,7 +397,7 @@ Commands
 
 All outputs are in ``/var/cache/kilrush-prc/switch``, outside the build
 tree, and the runs are pinned to CPUs by ``SWITCH_CPUS`` (0 to 5 by default,
-12 to 14 for the layout of e6e18f4).
+12 to 14 for the layout of 8a27e50).
 ``tools/sim.mk`` is read with ``make -f``.
 
 .. list-table::
@@ -384,13 +411,13 @@ tree, and the runs are pinned to CPUs by ``SWITCH_CPUS`` (0 to 5 by default,
      - not timed
    * - switching runs
      - ``make -f tools/sim.mk switch-sim NETLIST=rtl`` (or a netlist copy)
-     - 3 s on the RTL, 27 s synthesized, 35 s routed
+     - 4 s on the RTL, 37 s synthesized, 59 s routed
    * - hazard checks on faults
      - ``make -f tools/sim.mk switch-sim-fails NETLIST=...``
      - about 1 min for the four faults
    * - pulse width and CRC loop
      - ``make -f tools/sim.mk switch-sta LAYOUT=...``
-     - 2 min
+     - 3 min
    * - timing checks on faults
      - ``make -f tools/sim.mk switch-sta-fails LAYOUT=...``
      - 7 min on three CPUs
