@@ -250,3 +250,13 @@ reaches the stage that has them.
      - all rules pass; density: TM2.c open, every other rule passes; lvs pass
      - 3.092 mm2
      - signoff-fourteenth
+   * - signoff-fifteenth
+     - 2127dc2 (layout of 8a27e50)
+     - the short-reset mend laid out again, whole sign-off run with --record, SIGNOFF PASS; an earlier attempt killed for lack of memory
+     - +0.106
+     - 0.000
+     - +0.039
+     - 3 gcells at first route, 0 after
+     - all rules pass, kit's extra rules included; lvs pass
+     - 3.077 mm2
+     - signoff-fifteenth, core-reset-faults
