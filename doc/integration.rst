@@ -123,11 +123,11 @@ The block's sign-off leaves the kit's density rules to the chip, whose
 TopMetal2 straps and fill lie over the block. The main rules of the kit's
 deck judge every fill shape, and LVS finds any short through fill. The
 density rules are judged by the sign-off command in a configuration of their
-own (``make density``) on the same GDS. On release 1.3's GDS (layout of commit
-e6e18f4) every global and 800 um window rule from Activ to TopMetal1 passes,
+own (``make density``) on the same GDS. On release 1.4's GDS (layout of commit
+8a27e50) every global and 800 um window rule from Activ to TopMetal1 passes,
 and only TopMetal2's global rule (TM2.c) fails, on the chip's layer:
 
-.. list-table:: Global density inside the block, release 1.3
+.. list-table:: Global density inside the block, release 1.4
    :header-rows: 1
 
    * - Layer
@@ -135,13 +135,13 @@ and only TopMetal2's global rule (TM2.c) fails, on the chip's layer:
      - Density
    * - Activ, GatPoly
      - 35 to 55%, at least 15%
-     - 37.46%, 18.77%
+     - 37.41%, 18.81%
    * - Metal1, Metal2, Metal3
      - 35 to 60%
-     - 39.81%, 38.39%, 38.35%
+     - 39.76%, 38.32%, 38.18%
    * - Metal4, Metal5
      - 35 to 60%
-     - 35.57%, 39.68%
+     - 35.66%, 39.72%
    * - TopMetal1
      - 25 to 70%
      - 33.82%
@@ -194,7 +194,7 @@ trunk and the port buffers. At an 8.0 ns period the two phases add up to
 8.0 ns, so any such difference leaves one phase under 4 ns. This is a
 property of the forwarded clocks, not a miss: the timing controller and the
 frame memory must budget the duty-cycle distortion below (rate switching
-record, routed layout of e6e18f4, high_rate).
+record, routed layout of 8a27e50, high_rate).
 
 .. list-table:: Duty-cycle distortion of the forwarded clocks in high_rate, with delays, ns
    :header-rows: 1
@@ -205,38 +205,39 @@ record, routed layout of e6e18f4, high_rate).
      - Distortion (high minus low)
      - Duty cycle
    * - ``clk_core_px``, slow
-     - 4.015
-     - 3.971
-     - 0.044
-     - 50.3%
+     - 4.042
+     - 3.946
+     - 0.096
+     - 50.6%
    * - ``clk_core_px``, fast
-     - 4.013
-     - 3.976
-     - 0.037
-     - 50.2%
+     - 4.024
+     - 3.964
+     - 0.060
+     - 50.4%
    * - ``clk_core_rb``, slow
-     - 4.055
-     - 3.927
-     - 0.128
-     - 50.8%
+     - 4.062
+     - 3.923
+     - 0.139
+     - 50.9%
    * - ``clk_core_rb``, fast
-     - 4.027
+     - 4.029
      - 3.959
-     - 0.068
+     - 0.070
      - 50.4%
 
 In low_rate every phase is at least 11.73 ns.
 
-Release 1.3 (layout of commit e6e18f4, from the RTL that mends the core
-reset faults) moves the forwarded clocks' insertion from release 1.2's. The
-rate switching record reads the rising edge at the ports, early to late with
-the 5% derate, through the same sessions on both layouts: in high_rate
-``clk_core_px`` arrives at 2.088 to 2.414 ns at the slow corner and 0.931 to
-1.090 ns at the fast one (release 1.2: 1.971 to 2.286 and 0.877 to 1.029
-ns), about 0.12 ns later at the slow corner, and ``clk_core_rb`` at 1.576 to
-1.844 and 0.706 to 0.838 ns (1.560 to 1.828 and 0.694 to 0.824 ns). The
-timing controller and the frame memory time against these; release 1.3's
-hand-off views in views/ carry them.
+Release 1.4 (layout of commit 8a27e50, from the RTL that also mends the
+short core reset) moves the forwarded clocks' insertion again. The rate
+switching record reads the rising edge at the ports, early to late with the
+5% derate, through the same sessions on all three layouts: in high_rate
+``clk_core_px`` arrives at 1.945 to 2.261 ns at the slow corner and 0.881 to
+1.036 ns at the fast one (release 1.3: 2.088 to 2.414 and 0.931 to 1.090 ns;
+release 1.2: 1.971 to 2.286 and 0.877 to 1.029 ns), about 0.15 ns earlier
+than release 1.3 at the slow corner, and ``clk_core_rb`` at 1.584 to 1.857
+and 0.710 to 0.844 ns (release 1.3: 1.576 to 1.844 and 0.706 to 0.838 ns).
+The timing controller and the frame memory time against these; release
+1.4's hand-off views in views/ carry them.
 
 Rate switch
 ===========
@@ -272,7 +273,8 @@ asserted alone (the specification, Resets):
 - ``rst_vid_n`` clears the bus pipe; ``bus_out`` is 0 until the fourth
   clk_vid edge after the release, which loads ``bus_in`` of the third.
 - ``rst_core_n`` stops clk_core in its low phase, also with clk_vid stopped
-  high, and clears the core and the region map; ``host_ready``, ``rb_ready``
+  high, and clears the core and the region map. It needs no minimum width,
+  and a pulse of any length gives the forwarded clocks no phase under 4 ns; ``host_ready``, ``rb_ready``
   and ``px_valid`` are 0 during the reset and during the tracker sweep after
   it. The ring keeps its registers and sends the configuration again, so the
   core holds it before any port opens.

@@ -260,3 +260,13 @@ reaches the stage that has them.
      - all rules pass, kit's extra rules included; lvs pass
      - 3.077 mm2
      - signoff-fifteenth, core-reset-faults
+   * - signoff-sixteenth
+     - b44063d (layout of 8a27e50)
+     - release 1.4, whole sign-off run with the release bars, and the density configuration
+     - +0.106
+     - 0.000
+     - +0.039
+     - 3 gcells at first route, 0 after
+     - all rules pass; density: TM2.c open, every other rule passes; lvs pass
+     - 3.077 mm2
+     - signoff-sixteenth

@@ -455,8 +455,12 @@ configuration, because TopMetal2 is the chip's layer. The layout of commit
 e6e18f4 differs from fee6575's by three buffers and their nets, and the
 fourteenth sign-off record gives the density run on its GDS, release 1.3's:
 the same verdict, with Metal2 at 38.39% and Metal5 at 39.68% and every other
-figure as above. Metal4 is the layer nearest its global limit, 0.57 points
-over 35%.
+figure as above. The layout of commit 8a27e50, from the RTL with the
+short-reset mend, was placed and routed afresh, and the sixteenth sign-off
+record gives the density run on its GDS, release 1.4's: the same verdict,
+with Activ 37.41%, GatPoly 18.81%, Metal1 39.76%, Metal2 38.32%, Metal3
+38.18%, Metal4 35.66%, Metal5 39.72% and TopMetal1 33.82%. Metal4 is the
+layer nearest its global limit, 0.66 points over 35%.
 
 What stays open
 ---------------
